@@ -1,0 +1,624 @@
+Nunki-CLV specification
+=======================
+
+Nunki-CLV builds the clover term of the lattice Dirac operator for a stream of
+lattice sites. For every site it takes the 56 gauge links around the site from
+the link stream, forms the field strength of each of the six planes from the
+four-leaf clover, assembles two 6x6 Hermitian chiral blocks with the clover
+coefficient and the diagonal term, factors each block as L D L^H, inverts it,
+and sends the two inverses out on the inverse stream. The block is one flat
+ASAP7 macro, ``nunki_clv``, clocked at 900 MHz, with 21 SRAM macros. The
+ports and registers are specified in the interface document
+(doc/interface.rst).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Values
+     - Meaning
+   * - ``NUM_MULT``
+     - 2, 4, 6 (2 in this implementation)
+     - real FP32 multipliers in the multiplier array
+
+The results are bit-identical for every accepted ``NUM_MULT``, because the
+order of every operation below is fixed and does not depend on it. Only the
+cycle count changes. The value 2 was chosen from the first synthesis and the
+throughput figures (section Sizes and margins).
+
+Data formats
+------------
+
+A complex number is one 64-bit word with the real part in bits 31:0 and the
+imaginary part in bits 63:32, each an IEEE binary32 value. A link is a 3x3
+complex matrix stored row-major as nine words, word e = 3 row + column.
+
+Link stream
+~~~~~~~~~~~
+
+For each site, in lexicographic site order (x fastest), the memory subsystem
+sends the 56 links of the site's neighbourhood in the order of the table
+below, 504 words in 252 beats of 128 bits. Beat b carries word 2b in bits
+63:0 and word 2b+1 in bits 127:64. ``link_tlast`` is set on beat 251 (the
+252nd) of every site. ``link_tuser`` is set on beat 0 of site 0 of a job and on
+no other beat.
+
+The neighbourhood index of a link is n = 14 d + j, with d the link's
+direction (0 to 3 for x, y, z, t). For each d the other three directions o
+are taken in increasing order and numbered m = 0, 1, 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - link
+   * - 0
+     - U_d(x)
+   * - 1
+     - U_d(x - d)
+   * - 2 + 4m
+     - U_d(x + o)
+   * - 3 + 4m
+     - U_d(x - o)
+   * - 4 + 4m
+     - U_d(x - d + o)
+   * - 5 + 4m
+     - U_d(x - d - o)
+
+For example link 20 is U_1(x - 0 + 2): d = 1, j = 6, m = 1 and o = 2, which
+is U_y(x - y + z). The block never looks at site coordinates, so the
+boundary conditions and the lattice layout are the memory subsystem's.
+
+Inverse stream
+~~~~~~~~~~~~~~
+
+For each site the block sends 42 words in 21 beats: the 21 words of the
+inverse of block 0, then the 21 words of block 1, each the upper triangle row
+by row, (0,0), (0,1), ... (0,5), (1,1), ... (5,5). Beat b carries word 2b in
+bits 63:0 and word 2b+1 in bits 127:64, and ``inv_tlast`` is set on beat 20.
+A diagonal word holds a real value and +0 as its imaginary part.
+
+Arithmetic
+----------
+
+Every operation is IEEE 754 binary32 with round to nearest, ties to even, and
+with these rules, which the reference model implements bit for bit.
+
+- A subnormal input is read as a zero of its sign.
+- A result is rounded to 24 bits with an unbounded exponent. If the rounded
+  magnitude is below 2^-126 the result is a zero of its sign, and if its
+  exponent exceeds 127 the result is an infinity of its sign.
+- Any NaN result is the quiet NaN 0x7FC00000. Infinities follow IEEE 754
+  (0 x inf and inf - inf give NaN).
+- An exact zero sum is +0, except (-0) + (-0) = -0. x + 0 returns x.
+- There is no fused multiply-add. Negation and the conjugate flip a sign bit
+  and are exact.
+
+fmul(a, b) and fadd(a, b) are the two operations; fsub(a, b) is
+fadd(a, -b). Scaling by 1/8 is fmul(x, 0x3E000000), which is an exponent
+decrement that flushes to zero when the result leaves the normal range.
+
+For complex x and y the product is always formed as
+
+- cmul(x, y).re = fsub(fmul(x.re, y.re), fmul(x.im, y.im))
+- cmul(x, y).im = fadd(fmul(x.re, y.im), fmul(x.im, y.re))
+
+and a conjugated operand enters cmul with its imaginary part negated. The
+real-by-complex product scale(x, r) is (fmul(x.re, r), fmul(x.im, r)).
+
+Reciprocal
+~~~~~~~~~~
+
+recip(d) is defined by the following integer algorithm. Its result lies within
+one unit in the last place of 1/d for every normal d (an exhaustive run over
+all 2^23 significands gave 95% exactly rounded results and no error above one
+unit).
+
+- A NaN gives NaN, an infinity gives a zero of its sign, and a zero
+  (including a subnormal) gives an infinity of its sign.
+- Otherwise let e be the biased exponent, f the 23-bit fraction and
+  m = 2^23 + f.
+- Seed: y0 = T[f >> 15], where T[i] = round(2^16 x 512 / (513 + 2i)), a
+  table of 256 entries of 16 bits.
+- First step: e1 = (2^40 - m y0) >> 16 and y1 = (y0 e1) >> 15.
+- Second step: e2 = (2^48 - m y1) >> 20 and y2 = (y1 e2) >> 21. For every
+  normal input 2^29 <= y2 < 2^30.
+- Result: the significand is y2 >> 6 rounded to nearest even on its six low
+  bits, with biased exponent 253 - e. A significand that rounds up to 2^24
+  becomes 2^23 with the exponent one higher. The rules above for underflow
+  apply, so d >= 2^126 gives a zero. (If y2 >= 2^30 occurred, the result
+  would be 1.0 scaled to exponent 254 - e.)
+
+All shifts truncate, and all values are non-negative integers.
+
+Site computation
+----------------
+
+Planes and leaves
+~~~~~~~~~~~~~~~~~
+
+The six planes p = 0 to 5 are (mu, nu) = (0,1), (0,2), (0,3), (1,2), (1,3),
+(2,3). For plane p the four leaves are, with U^H the conjugate transpose,
+
+- L1 = U_mu(x) U_nu(x+mu) U_mu(x+nu)^H U_nu(x)^H
+- L2 = U_nu(x) U_mu(x-mu+nu)^H U_nu(x-mu)^H U_mu(x-mu)
+- L3 = U_mu(x-mu)^H U_nu(x-mu-nu)^H U_mu(x-mu-nu) U_nu(x-nu)
+- L4 = U_nu(x-nu)^H U_mu(x-nu) U_nu(x-nu+mu) U_mu(x)^H
+
+A leaf W1 W2 W3 W4 is formed as P1 = W1 W2, P2 = W3 W4 and leaf = P1 P2.
+A matrix product C = X Y, where X or Y may be a conjugate-transposed link
+with X_ik = conj(U_ki), is formed element by element as
+
+- t_k = cmul(X_ik, Y_kj) for k = 0, 1, 2
+- C_ij = fadd(fadd(t_0, t_1), t_2), real and imaginary parts apart.
+
+The leaf sum is S = ((L1 + L2) + L3) + L4, element by element and part by
+part.
+
+Field strength
+~~~~~~~~~~~~~~
+
+The traceless anti-Hermitian part F = (1/8) ((S - S^H) - (1/3) tr(S - S^H))
+is formed as
+
+- M_ij.re = fsub(S_ij.re, S_ji.re) and M_ij.im = fadd(S_ij.im, S_ji.im), for
+  all i and j
+- tau = fadd(fadd(M_00.im, M_11.im), M_22.im), and
+  tau3 = fmul(tau, 0x3EAAAAAB)
+- for i != j, F_ij = (fmul(M_ij.re, 1/8), fmul(M_ij.im, 1/8))
+- F_ii = (+0, fmul(fsub(M_ii.im, tau3), 1/8))
+
+The nine words of F for plane p are written to the field buffer.
+
+Chiral blocks
+~~~~~~~~~~~~~
+
+With coefficient c and diagonal term dg from the job's configuration, and F_p
+for the six planes, let B = (F_3, -F_1, F_0) and E = (F_2, F_4, F_5). Block
+chi (0 or 1) uses s = +1 for block 0 and s = -1 for block 1:
+
+- G_x = fadd(F_3, s F_2), G_y = fadd(-F_1, s F_4), G_z = fadd(F_0, s F_5),
+  element by element and part by part, s F being F with its sign flipped for
+  s = -1
+
+The block's rows and columns are r = 3 sigma + a, with spin sigma (0, 1) and
+colour a (0 to 2). Only the upper triangle (r <= r') is formed. With
+c' = c for sigma = 0 and c' = -c for sigma = 1:
+
+- diagonal spin blocks, sigma = sigma', a < b: entry = (fmul(c', -G_z[a][b].im),
+  fmul(c', G_z[a][b].re))
+- diagonal entries, a = b: entry = (fadd(dg, fmul(c', -G_z[a][a].im)), +0)
+- off-diagonal spin block, sigma = 0, sigma' = 1, every a and b:
+  K.re = fadd(-G_x[a][b].im, G_y[a][b].re), K.im = fadd(G_x[a][b].re,
+  G_y[a][b].im), entry = (fmul(c, K.re), fmul(c, K.im))
+
+This is dg I + c (sigma . H) with H_k = i G_k in the chiral basis, where the
+spin matrices act as [[H_z, H_x - i H_y], [H_x + i H_y, -H_z]].
+
+Factorization
+~~~~~~~~~~~~~
+
+For a block A with stored upper triangle a(i, j), A_ij = conj(a(j, i)) for
+i > j. Columns j = 0 to 5 are taken in order.
+
+- For i > j: s = A_ij, then for k = 0 to j-1 in order s = csub(s,
+  cmul(L_ik, conj(v_jk))). v_ij = s.
+- For i = j only the real part is formed: s = a(j, j).re, then for k = 0 to
+  j-1 in order s = fsub(s, fsub(fmul(L_jk.re, v_jk.re), fmul(L_jk.im,
+  -v_jk.im))). D_j = s.
+- r_j = recip(D_j).
+- For i > j: L_ij = scale(v_ij, r_j).
+
+csub(x, y) subtracts part by part. v_jk (j > k) is the unscaled value kept
+from column k, which equals L_jk D_k.
+
+Inversion
+~~~~~~~~~
+
+X = L^-1 is unit lower triangular. For j = 0 to 5 and i = j+1 to 5:
+s = L_ij, then for k = j+1 to i-1 in order s = fadd(s, cmul(L_ik, X_kj)),
+and X_ij = -s.
+
+The inverse Z = X^H D^-1 X is formed for i <= j as follows, with
+Y_kj = scale(X_kj, r_k) for k > j.
+
+- i < j: s = scale(conj(X_ji), r_j), then for k = j+1 to 5 in order
+  s = fadd(s, cmul(conj(X_ki), Y_kj)).
+- i = j: s = r_i, then for k = i+1 to 5 in order s = fadd(s,
+  fsub(fmul(X_ki.re, Y_ki.re), fmul(-X_ki.im, Y_ki.im))), and the imaginary
+  part is +0.
+
+Z's upper triangle is the block's output, in the order of the inverse stream.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_loader``
+     - ``nunki_loader``
+     - link stream slave, job-start search, beat unpacking, bank write requests
+   * - ``u_bank0``, ``u_bank1``
+     - ``nunki_link_bank``
+     - nine ``nunki_sram_256x64`` with per-macro address, write and read registers
+   * - ``u_link_sel``
+     - ``nunki_link_select``
+     - bank-select station, 576 bits
+   * - ``u_engine``
+     - ``nunki_engine``
+     - operand registers, product sequencing, combining and summing adders,
+       leaf sums, field strength, field buffer writes
+   * - ``u_mularray``
+     - ``nunki_mularray``
+     - ``NUM_MULT`` FP32 multipliers with operand and result registers
+   * - ``u_field_buf``, ``u_block_buf``, ``u_out_buf``
+     - ``nunki_buffer``
+     - one ``nunki_sram_128x64`` each, one write and one read port, the writer first
+   * - ``u_assembler``
+     - ``nunki_assembler``
+     - chiral blocks, own multiplier and adder
+   * - ``u_factor``
+     - ``nunki_factor``
+     - LDL and inversion, own reciprocal (``nunki_recip``) and adders
+   * - ``u_outstream``
+     - ``nunki_outstream``
+     - inverse stream master
+   * - ``u_regs``
+     - ``nunki_regs``
+     - AHB-Lite slave and registers on ``fabric_clk``
+   * - ``u_cdc``
+     - ``nunki_cdc``
+     - start and configuration crossing, status crossing, reset crossings
+   * - ``u_ctrl``
+     - ``nunki_ctrl``
+     - job state, slot ownership, latency monitors
+
+Wrappers: ``nunki_sram_256x64`` (``fakeram_256x64``), ``nunki_sram_128x64``
+(``fakeram7_128x64``), ``nunki_clock_gate`` (``ICGx1_ASAP7_75t_R``),
+``nunki_sync`` (two-stage synchronizer) and ``nunki_reset_sync``. The FP units
+are ``nunki_fp_mul``, ``nunki_fp_add`` and ``nunki_recip``. Common constants
+are in ``nunki_pkg``.
+
+Every core unit runs on ``core_clk`` through its own clock gate, whose enable
+is the unit's activity ORed with the core's synchronized reset, and whose test
+enable is ``scan_en``. The synchronized reset is active high and is used
+synchronously everywhere.
+
+Memories
+~~~~~~~~
+
+The project uses its own behavioural model of each macro (tb/models), with the
+pins of the kit's LEF: a write replaces the word, a read returns the word in
+the cycle after the select, and ``rd_out`` is unknown in the cycle after a
+cycle in which the macro was not selected. The kit's model of
+``fakeram_256x64`` ORs each write into the old word and starts unknown, and
+``fakeram7_128x64`` has no model, so neither is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Contents
+     - Addressing
+   * - link bank b, macro e
+     - word e of the links of four site slots
+     - site n lives in bank (n >> 2) & 1, slot n & 3; link l at address 64 slot + l
+   * - field buffer
+     - F of six planes, two site slots
+     - site n at slot n & 1, address 64 slot + 9 p + 3 i + j
+   * - block buffer
+     - two blocks of 21 words, two site slots
+     - address 64 slot + 21 chi + w, w the upper-triangle index
+   * - output buffer
+     - two inverses of 21 words, two site slots
+     - as the block buffer
+
+Every memory has one port. A link bank serves either the engine's read of a
+whole link (all nine macros) or the loader's write of one beat (two macros) in
+a cycle, and the read wins: the loader holds the beat and retries in the next
+cycle. In each 128x64 buffer the writer wins and the reader retries, because
+the writers (engine, assembler and factor) write from pipelines that do not
+stall. The slot flags keep writer and reader on different slots, so the order
+of a write and a read in one cycle never changes a value.
+
+Multiplier array
+~~~~~~~~~~~~~~~~
+
+In each cycle one user owns the array. The factor unit wins when it asserts
+``fac_req``, which it drives from a register, and the engine then does not
+issue. Each user presents ``NUM_MULT`` operand pairs, of which it may use any.
+The operand registers load at the edge that ends the issue cycle, and the
+products stand in the result registers ``MUL_LATENCY`` = 4 edges after that,
+with a one-cycle flag naming the owner. The pipeline never stalls, so a user
+that does not take a result loses it. The array has its own clock gate, open
+while either user requests or a product is in flight.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All signals are on ``core_clk``. ``rst`` is the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Rule
+   * - job
+     - ``job_start`` (pulse), ``job_sites[31:0]``, ``cfg_coeff[31:0]``, ``cfg_diag[31:0]``
+     - from ``u_ctrl``; values stay fixed while the job runs
+   * - link slots
+     - ``link_full[7:0]``, ``loader_done`` (pulse), ``engine_release`` (pulse)
+     - slot n & 7; set by the loader's pulse after the site's last write, cleared by the engine's after its last read
+   * - field slots
+     - ``field_full[1:0]``, ``engine_done``, ``asm_release``
+     - likewise, slot n & 1
+   * - block slots
+     - ``block_full[1:0]``, ``asm_done``, ``factor_release``
+     - likewise
+   * - output slots
+     - ``out_full[1:0]``, ``factor_done``, ``stream_release``
+     - likewise; the stream's pulse follows the site's last beat
+   * - bank write
+     - ``wr_req``, ``wr_data[127:0]``, ``wr_macro_en[8:0]``, ``wr_macro_hi[8:0]``, ``wr_addr[71:0]``, ``wr_ready``
+     - per macro: enable, upper or lower word, 8-bit address; the write happens when ``wr_req`` and ``wr_ready``
+   * - bank read
+     - ``rd_req``, ``rd_addr[7:0]`` (per bank); ``link_data[575:0]``, ``link_valid`` (from ``u_link_sel``)
+     - ``link_valid`` comes three edges after the per-macro address registers load
+   * - buffer write
+     - ``we``, ``waddr[6:0]``, ``wdata[63:0]``
+     - always accepted
+   * - buffer read
+     - ``rreq``, ``raddr[6:0]``, ``rgrant``, ``rdata[63:0]``
+     - ``rgrant`` = ``rreq`` and no write; ``rdata`` valid in the cycle after the grant
+   * - multiplier array
+     - ``eng_req``, ``eng_a``, ``eng_b``, ``fac_req``, ``fac_a``, ``fac_b`` (``NUM_MULT`` x 32 each), ``product``, ``product_eng``, ``product_fac``
+     - multiplier m takes bits 32m+31:32m
+   * - monitors
+     - ``mon_addr_load[1:0]``, ``mon_operand_load``, ``mon_pivot_load``, ``mon_pivot_done``, ``mon_pivot_row[2:0]``
+     - pulses at the defining register loads
+
+Fixed latencies
+---------------
+
+Both latencies count clock edges between two register loads, and ``u_ctrl``
+measures them in hardware on every transfer. Each monitor keeps the worst
+value since the last accepted start, and the registers of the interface
+document read them.
+
+Link read, at most 6 cycles, planned 4. Edge 0 loads the per-macro address
+registers of the bank with a read, edge 1 is the macro's own clock edge, edge
+2 loads the bank read register at the channel mouth (enabled only in the
+cycle after a read), edge 3 loads the bank-select station and edge 4 the
+engine's operand register. The monitor of bank b starts at a read's edge 0
+when it is idle and stops at the next operand-register load, which belongs to
+the same read because reads return in order.
+
+Pivot loop, at most 17 cycles, planned 14. For row j of a block, edge 0 loads
+D_j into the factor unit's accumulator register, which is also the input
+register of the reciprocal unit. r_j stands in the reciprocal's output
+register ``RECIP_LATENCY`` = 8 edges later. The scaling product
+L(j+1, j) = scale(v(j+1, j), r_j) enters the array's operand registers at
+edge 9, its result register loads at edge 13 and the first scaled entry is
+written back at edge 14. For the last row (j = 5) the loop ends at the edge
+that writes r_5 into the factor unit's working registers, edge 9. The factor unit has priority on
+the array, so no wait enters the loop. A station inside this loop costs a
+cycle on every pivot, twelve pivots a site, which is why ``u_factor`` sits
+against ``u_mularray``. Stations on the feed-forward buses cost nothing in
+throughput (Latency Insensitiveness in Adaptive Communication Channels: A
+Physical Design Perspective, section Static vs. Adaptive Latency Insensitive
+Protocols).
+
+Job control, slots and errors
+-----------------------------
+
+A job starts when the fabric side accepts a write of 1 to START (interface
+document). The core then loads its configuration copy (coefficient, diagonal
+term and extents, 96 bits) from the fabric's holding register, clears its
+counters, monitors and slot flags, and sets busy. The job has
+X x Y x Z x T sites. Each unit counts its own sites and takes site n from
+slot n & 7 or n & 1 when that slot's flag says it is ready. The job ends when
+the stream has sent the last beat of the last site: busy clears and done sets.
+
+- After a start the loader discards beats until one with ``link_tuser``
+  set, and takes that beat as beat 0 of site 0. Once the job's last site is
+  loaded ``link_tready`` stays low.
+- A beat whose ``link_tlast`` does not equal (beat index = 251), or a beat
+  with ``link_tuser`` set after the first, sets the framing error. The beat is
+  still stored as counted, so the job ends on time with wrong values for that
+  site.
+- A start with an extent of zero is refused and sets the configuration error.
+- A start while busy, or while the previous start is still crossing, is
+  refused and sets the start-while-busy error.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Setup, hold uncertainty
+     - Source
+   * - ``core_clk``
+     - 1.111 ns
+     - 33 ps, 8 ps
+     - southwest corner pin, from the accelerator's clock spine
+   * - ``fabric_clk``
+     - 2.222 ns, asynchronous
+     - 66 ps, 8 ps
+     - southwest corner
+
+Each reset is asserted low at its pin at any time. It passes a two-stage
+synchronizer (``nunki_reset_sync``) in its own domain, on an ungated clock,
+whose output drives the domain's synchronous reset. The assertion is
+synchronized as well as the release (no ASAP7 scan flop has an asynchronous
+reset), so every port signal changes only at a clock edge. In ``test_mode``
+the synchronizer is bypassed.
+
+On the core side the synchronizer output first closes the ports: at the
+first edge after it rises, ``link_tready`` and ``inv_tvalid`` fall, driven from
+core flops. The core logic behind the ports is reset one edge later, so no
+beat is lost inside the block that a neighbour saw accepted. The same
+sequence runs in reverse at release: the logic leaves reset one edge before
+the ports may open.
+
+What each reset does alone:
+
+- ``core_rst_n``: the running job is abandoned, every core unit and slot flag
+  clears, the monitors and the finished-site count clear, and the stream stops
+  at a beat boundary as seen by the sink (a beat offered is withdrawn only by
+  reset, which AXI4-Stream allows at reset). The fabric registers keep their
+  values. STATUS shows the core in reset. START gets the ERROR response while
+  the core or the core half of the start crossing is in reset. After release
+  software must start a new job, and the source must restart from site 0 with
+  ``link_tuser``, since the loader discards everything up to that beat.
+- ``fabric_rst_n``: the fabric registers return to their reset values and the
+  crossings' request and acknowledge flops clear on both sides. A running job
+  continues on the core's configuration copy and finishes normally. AHB
+  transfers get the ERROR response until the fabric logic has left reset.
+
+Minimum reset length: 20 ns low at the pin for either reset (18 core cycles
+or 9 fabric cycles), which covers the two synchronizer stages of both domains,
+the port-closing edge and the reset of the crossings' other half.
+
+Crossings:
+
+- Start and configuration: a write of START that is accepted copies the
+  coefficient, diagonal term and extents into a fabric holding register with
+  no reset on an ungated clock, and raises a request flop. The holding register
+  does not change until the acknowledge returns, so AHB writes to the
+  configuration registers after the start never reach the job. The core
+  synchronizes the request (two stages), loads its copy from the holding
+  register and raises the acknowledge, which the fabric synchronizes and then
+  drops its request (four-phase).
+- Status: the core captures busy, done, the framing error, the finished-site
+  count and the monitors into a status holding register, raises a request,
+  and the fabric loads its copy when the synchronized request arrives
+  (four-phase, repeating). A status read may be a few cycles old.
+- Resets: each domain's synchronized reset is synchronized into the other
+  domain, where it clears only the request and acknowledge flops of the
+  crossings, and gives STATUS its core-in-reset bit.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` 1.111 ns, ``fabric_clk`` 2.222 ns, asynchronous
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` free
+     - both 10 ns
+
+Full scan uses SDFH flops in nine chains, eight on ``core_clk`` and one on
+``fabric_clk``, none crossing clocks, stitched by location after global
+placement. Reset synchronizers and the first stage of every synchronizer stay
+off the chains. ``test_mode`` bypasses the reset synchronizers, and the clock
+gates' test enable is ``scan_en``. The RTL has the scan ports, with
+``scan_out`` tied low until stitching.
+
+Floorplan, power grid and clock tree
+------------------------------------
+
+The floorplan follows the data flow from west to east. Bank 0 is a row of nine
+256x64 macros along the north edge and bank 1 a row along the south edge,
+column e of both banks at the same x, so that the bank-select station for word
+e sits between them. The macros' pins are on one long side. Neighbours face
+each other in pairs across a shared channel, and pairs stand back to back. Both
+rows are oriented with their clock, address and control pins toward the band
+between them (the north row mirrored about the x axis). The band holds the
+loader at the west end beside the link pins, the bank read registers at the
+channel mouths, the stations, the engine and multiplier array in the middle,
+the factorization unit against the array, the assembler with the field and
+block buffers in the east third, and the output buffer and stream at the east
+edge. The southwest corner holds the clock entry, the register block, the
+crossings, the reset synchronizers and the scan pins.
+
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh that
+carries power only. M5 straps cross the macros' M4 power pins. The block's
+supply pins are its M9 straps. Signals stay on M1 to M7.
+
+``core_clk`` enters at the southwest corner. The tree uses LVT buffers and
+gates, with the SRAM clock pins on the register tree, a trunk toward the
+band, and a gated branch for each unit. ``fabric_clk`` has a small tree in the
+southwest corner.
+
+Bus plan
+--------
+
+Every bus wider than 64 bits. Layers are given by direction: in the band M4
+and M6 run east-west, M5 (M3 for short legs) north-south; in the macro
+channels M3 and M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - From, to
+     - Stations
+     - Layers
+   * - link input
+     - 131 (128 data, valid, last, user)
+     - west pins to the loader's input register
+     - 1
+     - M4, M6
+   * - loader write, each bank
+     - 128 data, 9 x 10 address and controls
+     - loader to the nine channel mouths
+     - 1 (per-macro registers)
+     - M4, M6 and M5 in the band, M3, M5 in channels
+   * - link read, each bank
+     - 576
+     - macros to bank read registers, bank-select station, engine operand registers
+     - 2
+     - M3, M5 in channels, M5 and M4, M6 in the band
+   * - multiplier operands
+     - ``NUM_MULT`` x 64
+     - engine and factorization unit to ``u_mularray``
+     - 0 (pivot loop)
+     - M2 to M5
+   * - configuration snapshot
+     - 96
+     - register block to control, a qualified crossing
+     - 0
+     - local
+   * - status snapshot
+     - 32 and more
+     - control to register block, a qualified crossing
+     - 0
+     - local
+   * - inverse output
+     - 130 (128 data, valid, last)
+     - output stream to the east pins
+     - 1
+     - M4, M6
+
+The 64-bit field and block buses share the band with these.
+
+Sizes and margins
+-----------------
+
+Work per site: 72 products of 27 complex multiplications, or 7,776 real
+multiplications, in the engine; 140 for LDL and 250 for inversion per block in
+the factor unit, 780 a site. With ``NUM_MULT`` = 2 the engine issues 2 real
+products a cycle, 3,888 cycles a site, and the factor unit takes 390 more, so
+a site takes at least 4,278 cycles against the specification's limit of 5,000
+(10,000 multiplier-cycles against 10,200). The link read needs 96 link reads and
+the loader 252 beats a site, both far below one per cycle.
+
+Macros: 18 x 16.72 x 42.0 um and 3 x 16.72 x 21.6 um, 13,724 um2.

@@ -68,8 +68,8 @@ are taken in increasing order and numbered m = 0, 1, 2.
    * - 5 + 4m
      - U_d(x - d - o)
 
-For example link 20 is U_1(x - 0 + 2): d = 1, j = 6, m = 1 and o = 2, which
-is U_y(x - y + z). The block never looks at site coordinates, so the
+For example link 20 has d = 1 and j = 6, so m = 1 and o = 2, and is
+U_y(x + z). The block never looks at site coordinates, so the
 boundary conditions and the lattice layout are the memory subsystem's.
 
 Inverse stream
@@ -114,8 +114,8 @@ Reciprocal
 
 recip(d) is defined by the following integer algorithm. Its result lies within
 one unit in the last place of 1/d for every normal d (an exhaustive run over
-all 2^23 significands gave 95% exactly rounded results and no error above one
-unit).
+all 2^23 significands gave 94.9% exactly rounded results and a worst error of
+0.64 units).
 
 - A NaN gives NaN, an infinity gives a zero of its sign, and a zero
   (including a subnormal) gives an infinity of its sign.
@@ -129,8 +129,10 @@ unit).
 - Result: the significand is y2 >> 6 rounded to nearest even on its six low
   bits, with biased exponent 253 - e. A significand that rounds up to 2^24
   becomes 2^23 with the exponent one higher. The rules above for underflow
-  apply, so d >= 2^126 gives a zero. (If y2 >= 2^30 occurred, the result
-  would be 1.0 scaled to exponent 254 - e.)
+  apply, so every d above 2^126 gives a zero (d = 2^126 itself gives 2^-126,
+  because the rounding carries into the exponent). If y2 >= 2^30 occurred, the
+  result would be 1.0 scaled to exponent 254 - e; it does not occur for any
+  significand.
 
 All shifts truncate, and all values are non-negative integers.
 

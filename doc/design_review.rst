@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second set of cases was checked later
+against the plan and the specification. Every finding below is fixed in the
+specification and the RTL, and each names the test or run that covers it.
+Bench runs are those of tb/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word and
+       starts unknown, so site 8, which reuses bank 0 slot 0, reads site 0's
+       words ORed with its own (1.0 over -0.5 reads -1.0). The buffers fail the
+       same way from site 2. ``fakeram7_128x64`` has no model at all.
+     - high
+     - The project's own model of each macro: a write replaces the word, a read
+       returns it one cycle later, ``rd_out`` is unknown after a deselected
+       cycle. The sign-off configuration names these models.
+     - bench run ``workload`` (12 sites, every bank and buffer slot reused), on
+       RTL and netlists
+   * - R2
+     - With the multipliers inside the engine's stallable, gated pipeline, the
+       array stops when the engine goes idle at the end of a job, and after
+       back-pressure the factor unit waits about 150 cycles for the array, so a
+       pivot takes about 163 cycles against 17.
+     - medium
+     - ``u_mularray`` is its own unit with its own clock gate, opened by either
+       user, and never stalls; the factor unit has priority and the engine
+       absorbs its own back-pressure by not issuing.
+     - bench run ``backpressure`` (pivot monitors read afterwards), the end of
+       every job
+   * - R3
+     - After ``fabric_rst_n`` rises the synchronizer holds the registers in reset
+       for two more edges. A START in that window ends OKAY but is lost, and the
+       software waits for busy forever. A START just after ``core_rst_n`` rises
+       is lost the same way in the crossing.
+     - medium
+     - Any transfer that reaches logic in reset gets the two-cycle ERROR
+       response, from front-end logic that the synchronized reset does not hold.
+     - bench runs ``fabric_reset``, ``core_reset``, ``cdc_reset``
+   * - R4
+     - With ``core_rst_n`` falling 0.3 ns after edge k, the registered
+       ``link_tready`` is still high at edge k+1, the source completes a beat,
+       and the loader, cleared at that edge, drops it.
+     - medium
+     - The ports close first: ``link_tready`` and ``inv_tvalid`` fall at the first
+       edge after the synchronized reset rises, and the logic is reset one edge
+       later (see also S2).
+     - bench run ``core_reset`` (reset at several phases within a cycle, beat
+       count checked)
+   * - R5
+     - Clearing the core half of every crossing on a fabric reset zeroes the
+       configuration copy in mid-job, so the blocks become zero, D_0 is 0, the
+       inverses are NaN and the job length becomes 0.
+     - medium
+     - A fabric reset clears only the crossings' request and acknowledge flops;
+       the core's copy loads only on an accepted start.
+     - bench run ``fabric_reset`` (every output checked against the model)
+   * - R6
+     - In a four-state simulation a gate whose enable comes from its own unit's
+       unknown state gives an unknown clock, so ``inv_tvalid`` stays unknown after
+       reset; from a random start a gate whose enable resets to 0 keeps stale
+       state and can send a beat after reset.
+     - medium
+     - Each domain's synchronized reset is ORed into the enable of every clock
+       gate in that domain; synchronizers stay on ungated clocks.
+     - four-state reset simulation (scripts), gate-level runs from random starts
+       (sign-off gatesim), bench run ``both_reset``
+   * - R7
+     - Nothing held insertion delay under 350 ps: column 8's clock pin in the
+       north row lies about 395 um from the corner pin, RVT repeaters cost about
+       0.67 ps/um at SS, and a stock tree reached 480 ps at a similar size. The
+       port registers at the west and east ends must also sit near the mean
+       arrival.
+     - medium
+     - LVT clock buffers and gates, a trunk on an upper layer with its RC set,
+       both macro rows with clock pins toward the band, and the port-register
+       spread added to the clock targets.
+     - the project's skew and insertion script after every clock tree run,
+       sign-off's clocks check
+   * - R8
+     - The first bus table allowed only east-west layers in the band, but each
+       column's read and write legs run about 38 um north-south.
+     - medium
+     - Layers are given by direction: M4 and M6 east-west and M5 (M3 for short
+       legs) north-south in the band, M3 and M5 in the channels.
+     - the bus-plan script on the routed design
+   * - S1
+     - The configuration can change while the core copies it: a fabric reset
+       100 ps before the core's load, or a COEFF write right after START,
+       changes the source under the load, and the job runs on a mix of values.
+     - medium
+     - START copies the 96 bits into a fabric holding register with no reset on
+       an ungated clock, held until the acknowledge; the core loads from it.
+     - bench runs ``regs`` (COEFF written right after START) and ``cdc_reset``
+   * - S2
+     - An asynchronously asserted reset drops ``link_tready`` and
+       ``inv_tvalid`` at any time, inside the neighbours' 610 ps and 445 ps
+       input budgets, so a neighbour can still see ready or valid high and the
+       beat is lost; static timing does not check the assertion.
+     - medium
+     - Reset assertion is synchronized too; the ports close from core flops at
+       an edge and the logic behind them is reset one edge later. The minimum
+       reset length covers these edges.
+     - bench run ``core_reset`` (port signals change only at clock edges)
+   * - S3
+     - After a core reset alone the source, which is not reset, keeps offering
+       the old job's next beat, and a restarted job stores site 11's links as
+       site 0 with no framing error.
+     - medium
+     - ``link_tuser`` marks beat 0 of a job's site 0; after a start the loader
+       discards beats until it arrives. The source restarts from site 0 after a
+       core reset.
+     - bench run ``core_reset`` (stale beats offered, then a restart)

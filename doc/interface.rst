@@ -188,7 +188,7 @@ high, then both high) and is given for:
 - any transfer while the fabric logic is in reset, which includes the
   fabric synchronizer's release after ``fabric_rst_n`` rises;
 - a write of START while the core, or the core half of the start crossing, is
-  in reset;
+  in reset, or before the first status copy after either reset has arrived;
 - a size other than 32 bits, or an address not in the table below.
 
 The ERROR logic is not held by the synchronized fabric reset, so it answers
@@ -263,7 +263,8 @@ Registers
 
 Busy, done, core in reset, FRAME, SITES_DONE and the monitors come from the
 status crossing and may be a few cycles old. START pending is set from the
-accepted write until the core has taken the configuration.
+accepted write until a status copy taken after the core's acknowledge has
+arrived, so it gives way directly to busy or done.
 
 Where requests meet
 -------------------

@@ -298,8 +298,10 @@ Memories
 
 The project uses its own behavioural model of each macro (tb/models), with the
 pins of the kit's LEF: a write replaces the word, a read returns the word in
-the cycle after the select, and ``rd_out`` is unknown in the cycle after a
-cycle in which the macro was not selected. The kit's model of
+the cycle after the select, a read in a write cycle returns the old word, and
+``rd_out`` is unknown in the cycle after a cycle in which the macro was not
+selected. An unknown select, or an unknown write enable or address while
+selected, makes the whole array unknown. The kit's model of
 ``fakeram_256x64`` ORs each write into the old word and starts unknown, and
 ``fakeram7_128x64`` has no model, so neither is used.
 
@@ -355,7 +357,9 @@ All signals are on ``core_clk``. ``rst`` is the synchronized core reset.
      - Rule
    * - job
      - ``job_start`` (pulse), ``job_sites[31:0]``, ``cfg_coeff[31:0]``, ``cfg_diag[31:0]``
-     - from ``u_ctrl``; values stay fixed while the job runs
+     - ``job_start`` and ``job_sites`` from ``u_ctrl``, four edges after the
+       configuration copy loads (X Y Z T takes three steps); ``cfg_coeff`` and
+       ``cfg_diag`` from the copy in ``u_cdc``; all stay fixed while the job runs
    * - link slots
      - ``link_full[7:0]``, ``loader_done`` (pulse), ``engine_release`` (pulse)
      - slot n & 7; set by the loader's pulse after the site's last write, cleared by the engine's after its last read
@@ -399,9 +403,11 @@ Link read, at most 6 cycles, planned 4. Edge 0 loads the per-macro address
 registers of the bank with a read, edge 1 is the macro's own clock edge, edge
 2 loads the bank read register at the channel mouth (enabled only in the
 cycle after a read), edge 3 loads the bank-select station and edge 4 the
-engine's operand register. The monitor of bank b starts at a read's edge 0
-when it is idle and stops at the next operand-register load, which belongs to
-the same read because reads return in order.
+engine's operand register. Every monitor pulse is high in the cycle after its
+defining edge. The monitor of bank b starts at a read's edge 0 when it is
+idle, counts the reads still in flight ahead of it, skips their
+operand-register loads, and stops at the load that belongs to its read, since
+reads return in order.
 
 Pivot loop, at most 17 cycles, planned 14. For row j of a block, edge 0 loads
 D_j into the factor unit's accumulator register, which is also the input
@@ -485,8 +491,16 @@ What each reset does alone:
   ``link_tuser``, since the loader discards everything up to that beat.
 - ``fabric_rst_n``: the fabric registers return to their reset values and the
   crossings' request and acknowledge flops clear on both sides. A running job
-  continues on the core's configuration copy and finishes normally. AHB
-  transfers get the ERROR response until the fabric logic has left reset.
+  continues on the core's configuration copy and finishes normally. The
+  fabric logic is reset four fabric edges after its synchronizer output, so
+  that a start request accepted just before the reset always reaches the core
+  first. AHB transfers get the ERROR response until the fabric logic has left
+  reset, which is up to the sixth fabric edge after ``fabric_rst_n`` rises.
+
+After either reset START also gets the ERROR response until the first status
+copy has crossed, so a start is never judged against a stale busy flag. On a
+core reset the fabric's status copy clears as well, so STATUS shows neither a
+stale busy flag nor a stale site count.
 
 Minimum reset length: 20 ns low at the pin for either reset (18 core cycles
 or 9 fabric cycles), which covers the two synchronizer stages of both domains,

@@ -1,0 +1,52 @@
+# lengths in um
+
+# every stage
+set top nunki_clv
+set threads 8
+set platform /opt/orfs/flow/platforms/asap7
+set site asap7sc7p5t
+set supply_net VDD
+set ground_net VSS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_only_layers {M8 M9}
+
+# floorplan
+set utilization 0.52
+set aspect 1.6
+set core_margin 2.16
+set corner_width 36.0
+set macro_channel 12.0
+set macro_back_gap 0.0
+set macro_halo 2.0
+set buffer_places {
+  u_field_buf 0.68
+  u_block_buf 0.79
+  u_out_buf 0.90
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+set strap_pitch_m5 10.8
+set strap_pitch_m6 10.8
+set strap_pitch_m7 21.6
+set mesh_pitch 21.6
+set mesh_width 1.6
+set sram_strap_pitch 2.16
+
+# scan
+set scan_chains_core 8
+set scan_chains_fabric 1
+set scan_skip_modules {nunki_reset_sync}
+set scan_first_stage_modules {nunki_sync}
+
+# placement; small cells crowd the routing, and registers keep the kinds that scan gave them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set place_density 0.62
+set case_ports {test_mode scan_en}
+set port_buffer BUFx4_ASAP7_75t_R
+set place_seed 1

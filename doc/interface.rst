@@ -186,7 +186,10 @@ The ERROR response takes two cycles (``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high) and is given for:
 
 - any transfer while the fabric logic is in reset, which includes the
-  fabric synchronizer's release after ``fabric_rst_n`` rises;
+  release after ``fabric_rst_n`` rises: a transfer whose address phase is
+  sampled at one of the first six rising edges of ``fabric_clk`` after the
+  rise gets ERROR, and one sampled at the seventh or later gets OKAY (one
+  edge later if the synchronizer's first stage resolves late);
 - a write of START while the core, or the core half of the start crossing, is
   in reset, or before the first status copy after either reset has arrived;
 - a size other than 32 bits, or an address not in the table below.

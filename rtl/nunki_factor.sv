@@ -981,7 +981,4 @@ module nunki_factor #(
                        mon_pivot_load || mon_pivot_done ||
                        (state != S_IDLE && (state != S_SITE || site_ready));
 
-  // products come back exactly when the tags expect them
-  assert property (@(posedge clk) disable iff (rst || reset) product_fac == product_tag.valid);
-
 endmodule

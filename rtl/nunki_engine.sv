@@ -461,19 +461,24 @@ module nunki_engine #(
 
   logic [3:0] result_element [LANES];
   logic       result_part [LANES];
+  logic [4:0] result_word [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_result
     assign result_element[lane] = 4'd3 * {2'b00, tag_row[STAGE_RESULT]} + {2'b00, lane_column(2'(lane), tag_round[STAGE_RESULT])};
     assign result_part[lane] = lane_part(1'(lane), tag_round[STAGE_RESULT][0]);
+    assign result_word[lane] = {result_element[lane], result_part[lane]};
   end
 
+  // writes decode the 32-bit word: Verilator misreads Yosys's netlist of a variable part-select write
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (result_final && result_kind == FIRST) begin
-        left_product[64 * result_element[lane] + 32 * result_part[lane] +: 32] <= lane_sum[lane];
-      end
-      if (result_final && result_kind == SECOND) begin
-        right_product[64 * result_element[lane] + 32 * result_part[lane] +: 32] <= lane_sum[lane];
+      for (int word = 0; word < 18; word++) begin
+        if (result_final && result_kind == FIRST && result_word[lane] == 5'(word)) begin
+          left_product[32 * word +: 32] <= lane_sum[lane];
+        end
+        if (result_final && result_kind == SECOND && result_word[lane] == 5'(word)) begin
+          right_product[32 * word +: 32] <= lane_sum[lane];
+        end
       end
     end
   end
@@ -564,11 +569,13 @@ module nunki_engine #(
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (result_final && result_kind == LEAF && result_leaf == 2'd0) begin
-        leaf_sum[64 * result_element[lane] + 32 * result_part[lane] +: 32] <= lane_sum[lane];
-      end
-      if (accumulate_valid[ADD_LATENCY]) begin
-        leaf_sum[64 * accumulate_element[lane][ADD_LATENCY] + 32 * accumulate_part[lane][ADD_LATENCY] +: 32] <= accumulate_sum[lane];
+      for (int word = 0; word < 18; word++) begin
+        if (result_final && result_kind == LEAF && result_leaf == 2'd0 && result_word[lane] == 5'(word)) begin
+          leaf_sum[32 * word +: 32] <= lane_sum[lane];
+        end
+        if (accumulate_valid[ADD_LATENCY] && {accumulate_element[lane][ADD_LATENCY], accumulate_part[lane][ADD_LATENCY]} == 5'(word)) begin
+          leaf_sum[32 * word +: 32] <= accumulate_sum[lane];
+        end
       end
     end
   end

@@ -7,16 +7,12 @@ build=${BUILD:-/var/cache/nunki/build/engine}
 cases=${1:-$root/tests/cases}
 mkdir -p "$build"
 
-# a behavioural clock gate in the build folder stands in until the repository has one
-gate="$build/nunki_clock_gate.sv"
-if [ ! -f "$gate" ]; then
-  gate="$root/rtl/nunki_clock_gate.sv"
-fi
+gate="$root/rtl/nunki_clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv"
 
 for count in 2 4 6; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -I"$root/rtl" --top-module engine_tb -GNUM_MULT=$count -Mdir "$build/engine_$count" \
-    "$root/rtl/nunki_pkg.sv" "$gate" "$root/rtl/nunki_fp_add.sv" "$root/rtl/nunki_fp_mul.sv" \
+    "$root/rtl/nunki_pkg.sv" $gate "$root/rtl/nunki_fp_add.sv" "$root/rtl/nunki_fp_mul.sv" \
     "$root/rtl/nunki_mularray.sv" "$root/rtl/nunki_engine_lane.sv" "$root/rtl/nunki_engine_reader.sv" \
     "$root/rtl/nunki_engine_eighth.sv" "$root/rtl/nunki_engine_field.sv" "$root/rtl/nunki_engine.sv" "$root/tb/unit/engine_tb.sv" \
     > "$build/engine_${count}_build.log" 2>&1 || { tail -30 "$build/engine_${count}_build.log"; exit 1; }

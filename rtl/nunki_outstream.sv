@@ -127,15 +127,30 @@ module nunki_outstream (
   always_ff @(posedge gated_clk) begin
     if (take & spare_valid) begin
       inv_tdata <= spare_data;
-      inv_tlast <= spare_last;
     end else if ((take | !inv_tvalid) & push) begin
       inv_tdata <= beat_data;
-      inv_tlast <= high_last;
     end
 
     if (push & ((inv_tvalid & !take) | spare_valid)) begin
       spare_data <= beat_data;
-      spare_last <= high_last;
+    end
+  end
+
+  // the last flags are control outputs, so they are known from reset on
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      inv_tlast <= 1'b0;
+      spare_last <= 1'b0;
+    end else begin
+      if (take & spare_valid) begin
+        inv_tlast <= spare_last;
+      end else if ((take | !inv_tvalid) & push) begin
+        inv_tlast <= high_last;
+      end
+
+      if (push & ((inv_tvalid & !take) | spare_valid)) begin
+        spare_last <= high_last;
+      end
     end
   end
 

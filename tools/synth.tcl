@@ -30,7 +30,8 @@ set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
 read_rtl -top $::env(TOP) -parameter NUM_MULT=$::env(NUM_MULT) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt

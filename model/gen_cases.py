@@ -435,6 +435,22 @@ def edge_links(rng):
     return sites
 
 
+def corner_links(rng, disorders):
+    """Site 0 of a random lattice, and the same site with one link that overflows a field strength."""
+    words = lattice_links(rng, (1, 1, 1, 1), disorders)[0]
+
+    # link 16, U_y(x + x), is used only as W2 of leaf L1 of plane (x, y); its large antisymmetric entries make
+    # S_01 - S_10 overflow, so F_0 carries infinities of both signs off the diagonal
+    huge = [0j] * 9
+    huge[1] = 3.0e38
+    huge[3] = -3.0e38
+    huge[8] = 1
+    link = neighbour(1, 0, 2)
+    overflow = list(words)
+    overflow[9 * link:9 * link + 9] = link_words(huge)
+    return [words, overflow]
+
+
 SITE_CASES = [
     ("w12", (3, 2, 2, 1), 1.0, 4.0, "lattice", [0.1, 0.3, 1.0, 10.0]),
     ("s1", (1, 1, 1, 1), 1.7320508, 3.1415927, "lattice", [0.3, 1.0]),
@@ -442,6 +458,9 @@ SITE_CASES = [
     ("ident", (2, 1, 1, 1), 1.0, 3.0, "identity", None),
     ("edge", (2, 1, 1, 1), 6.0, 0.25, "edge", None),
     ("stall8", (5, 2, 1, 1), 1.0, 4.0, "lattice", [0.2, 10.0]),
+    # dg lies a few hundred ulps from a value that makes a leading minor of block 1 singular, so that sums in its
+    # factorization and inversion lose 17, 18 and 23 leading bits
+    ("corner", (2, 1, 1, 1), 0.9, -0.18266959488391876, "corner", [0.3, 1.0]),
 ]
 
 
@@ -452,6 +471,8 @@ def write_site_case(directory, name, extents, coeff, diag, kind, disorders, seed
         links = lattice_links(rng, extents, disorders)
     elif kind == "identity":
         links = identity_links(sites)
+    elif kind == "corner":
+        links = corner_links(rng, disorders)
     else:
         links = edge_links(rng)
     coeff_word = float_word(coeff)

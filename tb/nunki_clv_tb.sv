@@ -633,6 +633,9 @@ module nunki_clv_tb;
     $display("FIGURE steady_from_ns %0d", int'(sink.site_end_time[3]));
     $display("FIGURE steady_to_ns %0d", int'(sink.site_end_time[case_sites - 1]));
     check_monitors(1'b1, "workload");
+    if (cycles_per_site > SITE_CYCLE_LIMIT)
+      fail($sformatf("workload: %0d cycles a site, above the specification's limit of %0d", cycles_per_site,
+                     SITE_CYCLE_LIMIT));
   endtask
 
   task automatic run_stalls();
@@ -1084,6 +1087,59 @@ module nunki_clv_tb;
     $display("backpressure: link reads %0d and %0d cycles, pivots %0d %0d %0d %0d %0d %0d cycles", monitor_link[0],
              monitor_link[1], monitor_pivot[0], monitor_pivot[1], monitor_pivot[2], monitor_pivot[3], monitor_pivot[4],
              monitor_pivot[5]);
+
+    // then a job paced by both streams
+    run_paced(60, SITE_CYCLE_LIMIT, 300, "backpressure, paced");
+    check_monitors(1'b1, "backpressure, paced");
+  endtask
+
+  // site n of a job made of the loaded case's sites in turn
+  task automatic queue_site(input int unsigned site, input int unsigned sites);
+    int unsigned first;
+    first = (site % case_sites) * LINK_BEATS;
+    for (int unsigned beat = 0; beat < LINK_BEATS; beat++)
+      source.push(case_links[first + beat], beat == LINK_BEATS - 1, site == 0 && beat == 0,
+                  site == sites - 1 && beat == LINK_BEATS - 1);
+  endtask
+
+  // the source and the sink take turns, one site each per period, with every slot behind the sink full: the engine
+  // starts each site when its links arrive and the assembler the site before it when the sink frees a slot, one cycle
+  // later in each turn, so that the assembler's field reads meet the engine's field writes at every relative cycle
+  task automatic run_paced(input int unsigned turns, input int unsigned period, input int unsigned release_delay,
+                           input string label);
+    int unsigned sites;
+    longint unsigned turn_start;
+    sites = 5 + turns;
+    sink.restart(0);
+    for (int unsigned site = 0; site < sites; site++)
+      for (int unsigned beat = 0; beat < INVERSE_BEATS; beat++)
+        sink.push(case_expect[(site % case_sites) * INVERSE_BEATS + beat]);
+    sink.beat_limit = 0;
+    sink.limited = 1'b1;
+    for (int unsigned site = 0; site < 5; site++)
+      queue_site(site, sites);
+    configure(line_extents(sites));
+    start_job();
+
+    // five sites fill the output and block slots and the assembler's field slot
+    wait_core(5 * SITE_CYCLE_LIMIT + 2000);
+    if (sink.beats != 0 || inv_tvalid !== 1'b1)
+      fail($sformatf("%s: no inverse beat waiting at the port", label));
+
+    for (int unsigned turn = 0; turn < turns; turn++) begin
+      turn_start = core_cycle;
+      queue_site(5 + turn, sites);
+      while (core_cycle < turn_start + release_delay + turn)
+        @(posedge core_clk);
+      sink.beat_limit = INVERSE_BEATS * (turn + 1);
+      while (core_cycle < turn_start + period)
+        @(posedge core_clk);
+      if (sink.beats != INVERSE_BEATS * (turn + 1))
+        fail($sformatf("%s: %0d inverse beats taken in turn %0d, so one site per %0d cycles is not sustained", label,
+                       sink.beats, turn, period));
+    end
+    sink.limited = 1'b0;
+    finish_job(sites, 32'd0, label);
   endtask
 
   // one-site jobs with an early link_tlast, a missing link_tlast and a late link_tuser, then a clean one, each
@@ -1120,6 +1176,8 @@ module nunki_clv_tb;
     run_job(case_sites, case_extents, "edge, ident");
     load_case("edge");
     run_job(case_sites, case_extents, "edge, edge");
+    load_case("corner");
+    run_job(case_sites, case_extents, "edge, corner");
   endtask
 
   // run selection
@@ -1147,7 +1205,7 @@ module nunki_clv_tb;
       "fabric_reset": watchdog_ns = 80000.0;
       "both_reset": watchdog_ns = 80000.0;
       "cdc_reset": watchdog_ns = 800000.0;
-      "backpressure": watchdog_ns = 120000.0;
+      "backpressure": watchdog_ns = 600000.0;
       "framing": watchdog_ns = 80000.0;
       "edge": watchdog_ns = 80000.0;
       default: fail($sformatf("unknown test %s", test_name));

@@ -18,6 +18,9 @@ module nunki_inv_sink (
   int unsigned ready_percent;
   int unsigned burst_permille;
   logic hold;
+  // with limited set, inv_tready stays low once beats reaches beat_limit
+  logic limited;
+  int unsigned beat_limit;
   int unsigned low_left;
   logic [31:0] random_state;
 
@@ -42,6 +45,8 @@ module nunki_inv_sink (
     ready_percent = 100;
     burst_permille = 0;
     hold = 1'b0;
+    limited = 1'b0;
+    beat_limit = 0;
     low_left = 0;
     random_state = 32'h6C078965;
     beats = 0;
@@ -150,7 +155,7 @@ module nunki_inv_sink (
     previous_data = inv_tdata;
     previous_last = inv_tlast;
 
-    if (hold) begin
+    if (hold || (limited && beats >= beat_limit)) begin
       inv_tready <= 1'b0;
     end else if (low_left > 0) begin
       low_left = low_left - 1;

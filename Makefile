@@ -6,16 +6,21 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 KEEP_MODULES := nunki_sync nunki_reset_sync nunki_clock_gate
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include tools/verify.mk
 
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl
 
-.PHONY: all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
+.PHONY: ci all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
+.PHONY: cts route eco final gds clock-report test-clock-report check-utilization test-check-utilization
+.PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -126,12 +131,136 @@ ci-flow: check test-check check-floorplan test-check-floorplan
 early: $(BUILD)/place/placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
 
-# layout picture
+# clock tree, then setup and hold repair in both modes at both corners; from here on each stage
+# times both modes, so SHIFT_SDC_FILE joins the functional constraints
+CTS_INPUTS := $(BUILD)/place/placed.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
+	$(call hash_inputs,$@,$(CTS_INPUTS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+# skew, insertion delay and port registers of core_clk after every clock tree run
+CLOCK_REPORT = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) SDC_FILE=$(FUNC_SDC) REPORT=$(3) \
+  openroad -exit scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1
+
+$(BUILD)/cts/clock.rpt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl
+	$(call CLOCK_REPORT,$(BUILD)/cts/cts.def,,$@) || { tail -20 $@; exit 1; }
+
+cts: $(BUILD)/cts/clock.rpt
+
+# global and detailed routing, antennas and fill
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call hash_inputs,$@,$(ROUTE_INPUTS))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+
+route: $(BUILD)/route/route.odb
+
+# last timing and routing fixes on the routed database
+ECO_INPUTS := $(BUILD)/route/route.odb flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call hash_inputs,$@,$(ECO_INPUTS))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/eco.tcl,$(BUILD)/eco/eco.log)
+
+eco: $(BUILD)/eco/eco.odb
+
+# final views: DEF, netlist and parasitics, then the GDS
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+FINAL_INPUTS := $(BUILD)/eco/eco.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call hash_inputs,$@,$(FINAL_INPUTS))
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/final.tcl,$(BUILD)/final/final.log)
+
+final: $(FINAL_DEF)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DEF) \
+	  --top $(TOP) --gds $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+$(BUILD)/final/clock.rpt: $(FINAL_DEF) scripts/clock_report.tcl
+	$(call CLOCK_REPORT,$(FINAL_DEF),$(BUILD)/final/$(TOP).spef,$@) || { tail -20 $@; exit 1; }
+
+clock-report: $(BUILD)/cts/clock.rpt $(BUILD)/final/clock.rpt
+
+# the clock report on a limit that the tree cannot meet must fail
+test-clock-report: $(BUILD)/cts/cts.odb
+	if MAX_SKEW=5 $(call CLOCK_REPORT,$(BUILD)/cts/cts.def,,$(BUILD)/cts/clock_tight.rpt); then \
+	  echo "the clock report passed a 5 ps skew limit"; exit 1; fi
+	grep -q "^FAIL skew" $(BUILD)/cts/clock_tight.rpt
+	@echo "the clock report fails on a 5 ps skew limit, as it must"
+
+# targets that signoff does not measure
+check-utilization: $(BUILD)/floorplan/floorplan.odb
+	$(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings flow/settings.tcl
+
+test-check-utilization: $(BUILD)/floorplan/floorplan.odb
+	if $(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings flow/settings.tcl \
+	  --target 0.60; then echo "the utilization check passed a target of 60%"; exit 1; fi
+	@echo "the utilization check fails on a target of 60%, as it must"
+
+slvt-share: $(FINAL_DEF)
+	$(PYTHON) scripts/slvt_share.py --def $(FINAL_DEF)
+
+test-slvt-share: $(FINAL_DEF)
+	if $(PYTHON) scripts/slvt_share.py --def $(FINAL_DEF) --limit 1; then \
+	  echo "the SLVT check passed a limit of 1%"; exit 1; fi
+	@echo "the SLVT check fails on a limit of 1%, as it must"
+
+check-busplan: $(FINAL_DEF)
+	$(PYTHON) scripts/check_busplan.py --plan doc/plan.rst --def $(FINAL_DEF) --report $(BUILD)/final/busplan.rpt
+
+# the same check on a copy of the plan that gives the link read three stations
+test-check-busplan: $(FINAL_DEF)
+	sed '/^   \* - link read, each bank$$/,/^   \* - /s/^     - 2$$/     - 3/' doc/plan.rst > $(BUILD)/final/plan_faulty.rst
+	! cmp -s doc/plan.rst $(BUILD)/final/plan_faulty.rst
+	if $(PYTHON) scripts/check_busplan.py --plan $(BUILD)/final/plan_faulty.rst --def $(FINAL_DEF) \
+	  --report $(BUILD)/final/busplan_faulty.rpt; then echo "the bus plan check passed a faulty plan"; exit 1; fi
+	grep -q "^FAIL link read, bank 0: 2 stations, the plan gives 3" $(BUILD)/final/busplan_faulty.rpt
+	@echo "the bus plan check fails on a plan with three stations on the link read, as it must"
+
+OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan
+OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan
+
+own-checks: $(OWN_CHECKS)
+
+test-own-checks: $(OWN_TESTS)
+
+# a whole sign-off on the routed design: the command first, then the project's own checks, each
+# of which runs even when an earlier one fails
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml --record -j 8; status=$$?; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# layout pictures
 doc/layout_placed.png: $(BUILD)/place/placed.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_FILE=$@ \
 	  openroad -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
 
-image: doc/layout_placed.png
+doc/layout.png: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_SIGNALS=1 \
+	  openroad -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
+
+image: doc/layout_placed.png doc/layout.png
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+
+# the test command of continuous integration
+ci:
+	bash scripts/ci.sh

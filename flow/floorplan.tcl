@@ -37,6 +37,28 @@ initialize_floorplan -site $site \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
+# The north row is mirrored, so its pins stand below the core's top edge by their offset from the
+# macro's foot in the LEF. Rows are added until those pins fall on the tracks of their layer, which
+# the router needs to reach them.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set pin_box [[$sram_master findMTerm {rd_out[0]}] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set rows [expr {round($core_height / $row_height)}]
+set added_rows 0
+while {(round(($core_lly + ($rows + $added_rows) * $row_height) * $dbu) - $pin_offset - $track_origin) % $track_step} {
+  incr added_rows
+}
+if {$added_rows} {
+  set core_height [expr {($rows + $added_rows) * $row_height}]
+  set core_ury [expr {$core_lly + $core_height}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+  source $platform/openRoad/make_tracks.tcl
+}
+
 # link banks: bank 0 along the north edge, bank 1 along the south edge, column e of both at one x.
 # Column 0 faces the loader at the west end and stands back to back with column 1; from there
 # neighbours face each other in pairs across a channel. Both rows turn their clock, address and

@@ -31,7 +31,7 @@ set tap_distance 25
 
 # power grid
 set rail_pitch 0.54
-set strap_pitch_m5 10.8
+set strap_pitch_m5 5.4
 set strap_pitch_m6 10.8
 set strap_pitch_m7 21.6
 set mesh_pitch 21.6
@@ -50,3 +50,20 @@ set place_density 0.62
 set case_ports {test_mode scan_en}
 set port_buffer BUFx4_ASAP7_75t_R
 set place_seed 1
+
+# clock tree and later stages; times in ps
+set late_corners {slow SS fast FF}
+set modes {func shift}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set setup_margin 0
+set hold_margin 10
+
+# routing; the lower layers carry the pin access, so global routing leaves more of them free
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_seed 0
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform/rcx_patterns.rules

@@ -578,7 +578,16 @@ Bus plan
 
 Every bus wider than 64 bits. Layers are given by direction: in the band M4
 and M6 run east-west, M5 (M3 for short legs) north-south; in the macro
-channels M3 and M5.
+channels M3 and M5. The bus-plan script holds the routed design to this
+table, with at least 80% of each bus's wire in each direction on the layers
+named (M1 and M2 count only where named, since they carry the pin access).
+
+The first routed run (runs/, record 002) put the vertical escapes of the two
+stream buses from their edge pins on M3 and M5, the north-south legs of the
+loader's write bus to the far row on M7 as well, and a third of the
+multiplier operand wires on M6 and M7, since the array and both its users
+sit in the crowded middle of the band. The table below includes those
+layers; the stations are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -592,12 +601,12 @@ channels M3 and M5.
      - 131 (128 data, valid, last, user)
      - west pins to the loader's input register
      - 1
-     - M4, M6
+     - M4, M6 east-west, M3, M5 north-south
    * - loader write, each bank
      - 128 data, 9 x 10 address and controls
      - loader to the nine channel mouths
      - 1 (per-macro registers)
-     - M4, M6 and M5 in the band, M3, M5 in channels
+     - M4, M6 east-west, M3, M5, M7 north-south
    * - link read, each bank
      - 576
      - macros to bank read registers, bank-select station, engine operand registers
@@ -607,14 +616,14 @@ channels M3 and M5.
      - ``NUM_MULT`` x 64
      - engine and factorization unit to ``u_mularray``
      - 0 (pivot loop)
-     - M2 to M5
+     - M2 to M7
    * - configuration snapshot
      - 96
      - register block to control, a qualified crossing
      - 0
      - local
    * - status snapshot
-     - 32 and more
+     - 99
      - control to register block, a qualified crossing
      - 0
      - local
@@ -622,7 +631,7 @@ channels M3 and M5.
      - 130 (128 data, valid, last)
      - output stream to the east pins
      - 1
-     - M4, M6
+     - M4, M6 east-west, M3, M5 north-south
 
 The 64-bit field and block buses share the band with these.
 
@@ -638,3 +647,30 @@ a site takes at least 4,278 cycles against the specification's limit of 5,000
 the loader 252 beats a site, both far below one per cycle.
 
 Macros: 18 x 16.72 x 42.0 um and 3 x 16.72 x 21.6 um, 13,724 um2.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit d8c091e (the output stream's reset of its last
+flags). After the freeze an RTL change needs a reason from a report, a review
+or a failing test, named in its commit, and an ECO then follows the
+requirements' rules for a frozen design.
+
+The outline is frozen with it. The floorplan script derives it from the
+synthesized cell area and the macro area of this RTL at 52% starting
+utilization and 1.6:1, and then adds rows until the mirrored north row's pins
+fall on their routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 274.590 x 173.880 um, 47,746 um2
+   * - core
+     - 270.270 x 169.560 um, 45,827 um2, origin (2.160, 2.160)
+   * - starting utilization
+     - 51.8% (cells and macros over the core)
+   * - aspect
+     - 1.594

@@ -1,0 +1,45 @@
+#!/bin/bash
+# continuous integration: function, flow through global placement, equivalence and early sign-off
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "$log"
+  fi
+}
+
+# a sign-off run passes on PASS or PARTIAL, and on OPEN only where the pending list covers the misses
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log.full" 2>&1
+  local status=$?
+  cat "$log.full"
+  [ $status -eq 0 ] && grep -q -E "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log.full"
+}
+
+step model python3 model/test_model.py
+step function verdict build/ci/function signoff run signoff/nunki_clv.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+step flow make ci-flow
+step equivalence make equivalence
+step early verdict build/ci/early signoff run signoff/nunki_clv.toml --early build/place/placed.def
+step reset-sim make reset-sim
+step scan-sim make scan-sim
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]

@@ -584,7 +584,8 @@ named (M1 and M2 count only where named, since they carry the pin access).
 
 The first routed run (runs/, record 002) put the vertical escapes of the two
 stream buses from their edge pins on M3 and M5, the north-south legs of the
-loader's write bus to the far row on M7 as well, and a third of the
+loader's write bus and a fifth of the link read bus's north-south legs on M7
+as well, and a third of the
 multiplier operand wires on M6 and M7, since the array and both its users
 sit in the crowded middle of the band. The table below includes those
 layers; the stations are unchanged.
@@ -611,7 +612,7 @@ layers; the stations are unchanged.
      - 576
      - macros to bank read registers, bank-select station, engine operand registers
      - 2
-     - M3, M5 in channels, M5 and M4, M6 in the band
+     - M4, M6 east-west, M3, M5, M7 north-south
    * - multiplier operands
      - ``NUM_MULT`` x 64
      - engine and factorization unit to ``u_mularray``

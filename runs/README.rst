@@ -29,3 +29,43 @@ with a name stands beside this file.
      - not run
      - 10,331 (synthesis), 25,581 with macros placed
      - 001-trial-placement.rst
+   * - 002 macro pin tracks
+     - before b6b6bd5
+     - global route; detailed route stopped (no pin access on the north row)
+     - +28.2 (global route)
+     - 0
+     - +10.0 (global route)
+     - 27 tracks over the adjusted capacity, none over the real one
+     - not reached
+     - 12,230 (placed, before the tree)
+     - 002-macro-pin-tracks.rst
+   * - 003 first sign-off
+     - before b6b6bd5
+     - GDS, sign-off FAIL (slack, clocks, electrical)
+     - +49.1
+     - 0
+     - -36.9 (shift, SS)
+     - 27 tracks over the adjusted capacity, none over the real one
+     - 0 (router and deck; 48,972 stock markers)
+     - 12,380
+     - 003-first-signoff.rst
+   * - 004 second sign-off
+     - b6b6bd5 with M5 straps at 10.8 um
+     - GDS, sign-off FAIL (ir, 2.074%)
+     - +34.4
+     - 0
+     - +6.8
+     - 71 tracks over the adjusted capacity, none over the real one
+     - 0 (router and deck; 53,453 stock markers)
+     - 12,390
+     - 004-second-signoff.rst
+   * - 005 sign-off pass
+     - b6b6bd5
+     - GDS, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +7.8
+     - none over the real capacity
+     - 0 (router and deck; 64,070 stock markers)
+     - 12,272
+     - 005-signoff-pass.rst

@@ -18,7 +18,7 @@ VERIFY_COMMA := ,
 VERIFY_LIBRARY_LIST := $(subst $(VERIFY_SPACE),$(VERIFY_COMMA)$(VERIFY_SPACE),$(strip $(foreach lib,$(VERIFY_LIBRARIES),'$(lib)')))
 VERIFY_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 VERIFY_SIM := poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --seed 1
-VERIFY_HELPER := $(PYTHON) tb/scan/netlist.py
+VERIFY_NETLIST_SCRIPT := $(PYTHON) tb/scan/netlist.py
 
 .PHONY: equivalence eqcheck test-eqcheck scan-sim test-scan-sim reset-sim test-reset-sim verify test-verify
 
@@ -77,7 +77,7 @@ eqcheck: $(VERIFY_NETLIST) $(SYNTH_NETLIST)
 
 # the gate in front of the output buffer of ahb_hresp gets the opposite function
 test-eqcheck: $(VERIFY_NETLIST) $(SYNTH_NETLIST)
-	$(VERIFY_HELPER) flip --netlist $(VERIFY_NETLIST) --port ahb_hresp --output $(VERIFY)/eqcheck_faulty.v
+	$(VERIFY_NETLIST_SCRIPT) flip --netlist $(VERIFY_NETLIST) --port ahb_hresp --output $(VERIFY)/eqcheck_faulty.v
 	$(call run_eqcheck,$(VERIFY)/eqcheck_faulty,$(VERIFY)/eqcheck_faulty.v,480)
 	@grep -h 'Verdict' $(VERIFY)/eqcheck_faulty/run.log | sed 's/.*\] //'
 	@[ "$$(cat $(VERIFY)/eqcheck_faulty/exit)" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(VERIFY)/eqcheck_faulty/run.log || \
@@ -107,7 +107,7 @@ VERIFY_SCAN_TB := tb/scan/nunki_scan_tb.sv
 
 $(VERIFY_CHAINS): $(VERIFY_NETLIST) tb/scan/netlist.py
 	@mkdir -p $(dir $@)
-	$(VERIFY_HELPER) chains --netlist $(VERIFY_NETLIST) --log $(BUILD)/place/place.log \
+	$(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY_NETLIST) --log $(BUILD)/place/place.log \
 	  --report $(BUILD)/scan/scan.rpt --table $@ --order $(VERIFY)/scan/order.txt
 
 # $(1) is the netlist, $(2) the log
@@ -127,9 +127,9 @@ scan-sim: $(VERIFY_CHAINS) $(VERIFY_MODELS) $(VERIFY_SCAN_TB)
 # two faulty copies: the scan inputs of flop 100 of chains 0 and 1 trade nets, and that of flop 100 of
 # chain 8 is tied low
 test-scan-sim: $(VERIFY_CHAINS) $(VERIFY_MODELS) $(VERIFY_SCAN_TB)
-	$(VERIFY_HELPER) swap --netlist $(VERIFY_NETLIST) --order $(VERIFY)/scan/order.txt --chains 0 1 --index 100 \
+	$(VERIFY_NETLIST_SCRIPT) swap --netlist $(VERIFY_NETLIST) --order $(VERIFY)/scan/order.txt --chains 0 1 --index 100 \
 	  --output $(VERIFY)/scan/swapped.v
-	$(VERIFY_HELPER) cut --netlist $(VERIFY_NETLIST) --order $(VERIFY)/scan/order.txt --chain 8 --index 100 \
+	$(VERIFY_NETLIST_SCRIPT) cut --netlist $(VERIFY_NETLIST) --order $(VERIFY)/scan/order.txt --chain 8 --index 100 \
 	  --output $(VERIFY)/scan/cut.v
 	$(call run_scan_sim,$(VERIFY)/scan/swapped.v,$(VERIFY)/scan/swapped.log)
 	$(call run_scan_sim,$(VERIFY)/scan/cut.v,$(VERIFY)/scan/cut.log)

@@ -582,7 +582,7 @@ channels M3 and M5. The bus-plan script holds the routed design to this
 table, with at least 80% of each bus's wire in each direction on the layers
 named (M1 and M2 count only where named, since they carry the pin access).
 
-The first routed run (runs/, record 002) put the vertical escapes of the two
+The first routed run (runs/, record 003) put the vertical escapes of the two
 stream buses from their edge pins on M3 and M5, the north-south legs of the
 loader's write bus and a fifth of the link read bus's north-south legs on M7
 as well, and a third of the

@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the registers.
-# Their clock pins leave the tree while it is built and join its nearest leaf afterwards.
+# Their clock pins leave the tree while it is built and are hung on the register tree afterwards. An
+# SRAM whose clock gate clocks nothing else stays on its gate, which the tree balances.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -27,17 +27,17 @@ southwest corner.
 | port registers against the mean arrival | within 30 ps | 11.4 ps | clock report, run 005 |
 | SLVT share | at most 32% of cells | 2.1% (1,674 of 79,438 cells) | SLVT script, run 005 |
 | static IR drop | at most 2% per rail | 0.92% on VDD, 6.5 mV (estimate) | sign-off, run 005 |
-| link read | at most 6 cycles | 4, both banks | bench, RTL and netlists |
-| pivot loop | at most 17 cycles | 14, rows 0 to 4; 9, row 5 | bench, RTL and netlists |
-| throughput | at most 5,000 cycles a site | 4,284 | bench workload |
-| multipliers, and cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 | bench workload |
+| link read | at most 6 cycles | 4, both banks | bench in sign-off run 005, RTL and netlists |
+| pivot loop | at most 17 cycles | 14, rows 0 to 4; 9, row 5 | bench in sign-off run 005, RTL and netlists |
+| throughput | at most 5,000 cycles a site | 4,284 | bench workload, sign-off run 005 |
+| multipliers, and cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 | bench workload, sign-off run 005 |
 | cells | about 50,000 | 68,259 after synthesis | sign-off size |
 | starting utilization, aspect | 52%, 1.6:1 | 51.8%, 1.594 | floorplan check |
-| bus plan | layout matches the table | matches | bus-plan script, run 005 |
+| bus plan | layout matches the table | matches, after the table's layers were revised to the routing (runs/005) | bus-plan script, run 005 |
 
 The sign-off figures come from `make signoff` (`signoff run
 signoff/nunki_clv.toml --record` and the project's own scripts) on the
-RTL and flow of commit b6b6bd5 (unchanged since), recorded in runs/signoff.csv; run records are in runs/. The IR drop
+RTL and flow of commit b6b6bd5 (unchanged since but for a comment; a rebuild gave the same DEF byte for byte), recorded in runs/signoff.csv; run records are in runs/. The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, so it is
 an estimate, as are paths through the SRAMs, whose timing views are typical
 only.

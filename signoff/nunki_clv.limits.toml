@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling on synthesized cells, twice the estimate of about 50,000
 cells = 100000
 
 [limits]
@@ -83,3 +84,8 @@ max = 5000
 figure = "site_multiplier_cycles"
 value = "bench_cycles_per_site * bench_multipliers"
 max = 10200
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 47746

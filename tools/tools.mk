@@ -4,6 +4,9 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit
 
+# the router's own per-net layer ranges, sourced by the routing and ECO stages
+ROUTE_HOOK := tools/route_hook.tcl
+
 # synthesis: $(1) is the netlist, $(2) the log
 define run_synthesis
 PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(dir $(1)) THREADS=$(THREADS) TOP=$(TOP) NUM_MULT=$(NUM_MULT) \

@@ -150,25 +150,32 @@ $(BUILD)/cts/clock.rpt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl
 
 cts: $(BUILD)/cts/clock.rpt
 
-# global and detailed routing, antennas and fill
-ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+# the bus nets of the placed design with their planned layers, for the router
+BUS_NETS := $(BUILD)/cts/bus_nets.txt
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+$(BUS_NETS): $(BUILD)/cts/cts.odb scripts/check_busplan.py doc/plan.rst
+	$(PYTHON) scripts/check_busplan.py --plan doc/plan.rst --def $(BUILD)/cts/cts.def \
+	  --report $(BUILD)/cts/busplan.rpt --nets $@ > $(BUILD)/cts/busplan.log || { tail -20 $(BUILD)/cts/busplan.log; exit 1; }
+
+# global and detailed routing, antennas and fill
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb $(BUS_NETS) flow/route.tcl $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb $(BUS_NETS) FORCE
 	$(call hash_inputs,$@,$(ROUTE_INPUTS))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
-	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+	BUS_NETS=$(BUS_NETS) ROUTE_HOOK=$(ROUTE_HOOK) SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
 
 route: $(BUILD)/route/route.odb
 
 # last timing and routing fixes on the routed database
-ECO_INPUTS := $(BUILD)/route/route.odb flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/route/route.odb $(BUS_NETS) flow/eco.tcl $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb $(BUS_NETS) FORCE
 	$(call hash_inputs,$@,$(ECO_INPUTS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/eco.tcl,$(BUILD)/eco/eco.log)
+	BUS_NETS=$(BUS_NETS) ROUTE_HOOK=$(ROUTE_HOOK) SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/eco.tcl,$(BUILD)/eco/eco.log)
 
 eco: $(BUILD)/eco/eco.odb
 
@@ -223,14 +230,17 @@ test-slvt-share: $(FINAL_DEF)
 check-busplan: $(FINAL_DEF)
 	$(PYTHON) scripts/check_busplan.py --plan doc/plan.rst --def $(FINAL_DEF) --report $(BUILD)/final/busplan.rpt
 
-# the same check on a copy of the plan that gives the link read three stations
+# the same check on a copy of the plan that gives the link read three stations and its north-south
+# wire M3 alone
 test-check-busplan: $(FINAL_DEF)
-	sed '/^   \* - link read, each bank$$/,/^   \* - /s/^     - 2$$/     - 3/' doc/plan.rst > $(BUILD)/final/plan_faulty.rst
+	sed -e '/^   \* - link read, each bank$$/,/^   \* - /s/^     - 2 (/     - 3 (/' \
+	  -e '/^   \* - link read, each bank$$/,/^   \* - /s/^     - M3, M5$$/     - M3/' doc/plan.rst > $(BUILD)/final/plan_faulty.rst
 	! cmp -s doc/plan.rst $(BUILD)/final/plan_faulty.rst
 	if $(PYTHON) scripts/check_busplan.py --plan $(BUILD)/final/plan_faulty.rst --def $(FINAL_DEF) \
 	  --report $(BUILD)/final/busplan_faulty.rpt; then echo "the bus plan check passed a faulty plan"; exit 1; fi
-	grep -q "^FAIL link read, bank 0: 2 stations, the plan gives 3" $(BUILD)/final/busplan_faulty.rpt
-	@echo "the bus plan check fails on a plan with three stations on the link read, as it must"
+	grep -q "^FAIL link read, bank 0: .* data bits pass \[2\] stations, the plan gives 3" $(BUILD)/final/busplan_faulty.rpt
+	grep -q "^FAIL link read, bank 0: .* of the north-south wire on the plan's layers \['M3'\]" $(BUILD)/final/busplan_faulty.rpt
+	@echo "the bus plan check fails on a plan with three stations and M3 alone on the link read, as it must"
 
 OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan
 OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan

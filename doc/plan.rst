@@ -576,19 +576,14 @@ southwest corner.
 Bus plan
 --------
 
-Every bus wider than 64 bits. Layers are given by direction: in the band M4
-and M6 run east-west, M5 (M3 for short legs) north-south; in the macro
-channels M3 and M5. The bus-plan script holds the routed design to this
-table, with at least 80% of each bus's wire in each direction on the layers
-named (M1 and M2 count only where named, since they carry the pin access).
-
-The first routed run (runs/, record 003) put the vertical escapes of the two
-stream buses from their edge pins on M3 and M5, the north-south legs of the
-loader's write bus and a fifth of the link read bus's north-south legs on M7
-as well, and a third of the
-multiplier operand wires on M6 and M7, since the array and both its users
-sit in the crowded middle of the band. The table below includes those
-layers; the stations are unchanged.
+Every bus wider than 64 bits is listed below. The stations of a bus are the
+registers between its two ends. Layers are given by direction. Every bus runs
+east-west on M4 and M6 and north-south on M3 and M5, and M2 and M1 carry only
+the pin access. M7 is left to the clock trunk, the M7 straps and the logic's
+own long nets. The router holds each bus's nets to M2 to M6, and the bus-plan
+script holds the routed design to this table. It counts each wire segment in
+its own direction and passes a bus when at least 80% of its wire in each
+direction lies on the layers named.
 
 .. list-table::
    :header-rows: 1
@@ -597,42 +592,86 @@ layers; the stations are unchanged.
      - Width
      - From, to
      - Stations
-     - Layers
+     - East-west
+     - North-south
    * - link input
      - 131 (128 data, valid, last, user)
-     - west pins to the loader's input register
-     - 1
-     - M4, M6 east-west, M3, M5 north-south
+     - west pins to the loader's queue
+     - 1 (the loader's input register)
+     - M4, M6
+     - M3, M5
    * - loader write, each bank
      - 128 data, 9 x 10 address and controls
-     - loader to the nine channel mouths
-     - 1 (per-macro registers)
-     - M4, M6 east-west, M3, M5, M7 north-south
+     - loader's write register to the macros' pins in the nine channels
+     - 1 (per-macro registers at the channel mouths)
+     - M4, M6
+     - M3, M5
    * - link read, each bank
      - 576
-     - macros to bank read registers, bank-select station, engine operand registers
-     - 2
-     - M4, M6 east-west, M3, M5, M7 north-south
+     - macros to the engine's operand registers
+     - 2 (bank read registers, bank-select station)
+     - M4, M6
+     - M3, M5
    * - multiplier operands
      - ``NUM_MULT`` x 64
      - engine and factorization unit to ``u_mularray``
      - 0 (pivot loop)
-     - M2 to M7
+     - M4, M6
+     - M3, M5
    * - configuration snapshot
      - 96
-     - register block to control, a qualified crossing
+     - register block's holding register to the core copy, a qualified crossing
      - 0
-     - local
+     - M4, M6
+     - M3, M5
    * - status snapshot
      - 99
-     - control to register block, a qualified crossing
+     - core's holding register to the fabric copy, a qualified crossing
      - 0
-     - local
+     - M4, M6
+     - M3, M5
    * - inverse output
      - 130 (128 data, valid, last)
-     - output stream to the east pins
-     - 1
-     - M4, M6 east-west, M3, M5 north-south
+     - output buffer's read data and low word to the east pins
+     - 1 (the output register)
+     - M4, M6
+     - M3, M5
+
+The tracks come from the layer pitches, less the power straps and the global
+router's reserve (0.4 on M3, 0.2 above). The narrowest places are the 12 um
+channels between macro pairs, where each channel serves the pins of two macros
+(139 signal pins each), and the west part of the band, which carries both
+banks' write buses away from the loader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Direction
+     - Bus wires
+     - Tracks on the planned layers
+     - Share used
+   * - channel between two macros
+     - north-south
+     - 278 (two macros' pins)
+     - 200 on M3, 185 on M5 (two strap pairs)
+     - 72%
+   * - band, 81.6 um high, worst cut
+     - east-west
+     - about 850 (both write buses, half of the selected read bus, field and block)
+     - 1,359 on M4, 953 on M6 (strap pairs at 10.8 um)
+     - 37%
+   * - band, one macro pair's column, 45.4 um wide
+     - north-south
+     - 552 (read and write of two macros in each bank)
+     - 757 on M3, 703 on M5
+     - 38%
+
+M7 would add 150 tracks to a channel but is not needed for any bus. The
+first routed runs (runs/, records 003 to 005) left M7 free to the buses, and
+the router put a third of the loader write's north-south wire and about 18%
+of the link read's there. The next run held the buses to M2 to M6 (runs/,
+record 006).
 
 The 64-bit field and block buses share the band with these.
 

@@ -11,6 +11,11 @@ read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the bus nets keep to the bus plan's layers
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 set_dont_use $dont_use
 read_spef $build/route/route.spef
 

@@ -12,6 +12,11 @@ read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the bus nets keep to the bus plan's layers
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 set_dont_use $dont_use
 
 # global route, judged before any detailed routing: an overflow stops the stage

@@ -142,8 +142,12 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
 
 # skew, insertion delay and port registers of core_clk after every clock tree run
-CLOCK_REPORT = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) SDC_FILE=$(FUNC_SDC) REPORT=$(3) \
-  openroad -exit scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1
+# names in the flat design hold a literal '/' (the kept modules' cells), which the parasitics file
+# takes for its divider, so a copy declares another; a net left without parasitics fails the report
+CLOCK_REPORT = $(if $(2),sed -e '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(2) > $(3:.rpt=.spef) &&) \
+  CLOCK_DEF=$(1) CLOCK_SPEF=$(if $(2),$(3:.rpt=.spef)) SDC_FILE=$(FUNC_SDC) REPORT=$(3) \
+  openroad -exit scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1 && \
+  ! grep -E "STA-16(48|50)" $(3:.rpt=.log) | head -5 | grep .
 
 $(BUILD)/cts/clock.rpt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl
 	$(call CLOCK_REPORT,$(BUILD)/cts/cts.def,,$@) || { tail -20 $@; exit 1; }

@@ -14,7 +14,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  # the flat names hold a literal '/', so the parasitics are read with another divider
+  set_hierarchy_separator |
   read_spef $::env(CLOCK_SPEF)
+  set_hierarchy_separator /
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

@@ -269,7 +269,24 @@ doc/layout.png: $(FINAL_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_SIGNALS=1 \
 	  openroad -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
-image: doc/layout_placed.png doc/layout.png
+image: doc/layout_placed.png doc/layout.png doc/units_placed.png
+
+# unit map: the placed cells by RTL unit, and the synthesized cells by unit against the estimates
+UNIT_MAP_SCRIPTS := scripts/unit_map.py scripts/check_floorplan.py
+
+$(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst &: $(BUILD)/place/placed.odb $(UNIT_MAP_SCRIPTS) flow/settings.tcl
+	$(PYTHON) scripts/unit_map.py --def $(BUILD)/place/placed.def --settings flow/settings.tcl \
+	  --png $(BUILD)/place/unit_map.png --table $(BUILD)/place/unit_map.rst --title "$(TOP) placed: cells by unit"
+
+unit-map: $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst
+
+doc/units_placed.png: $(BUILD)/place/unit_map.png
+	cp $< $@
+
+$(BUILD)/synth/unit_sizes.rst: $(SYNTH_NETLIST) scripts/unit_sizes.py $(UNIT_MAP_SCRIPTS) flow/settings.tcl
+	$(PYTHON) scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl --table $@
+
+unit-sizes: $(BUILD)/synth/unit_sizes.rst
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check \

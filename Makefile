@@ -15,12 +15,14 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tools/verify.mk
+include views.mk
 
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl
 
 .PHONY: ci all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
-.PHONY: cts route eco final gds clock-report test-clock-report check-utilization test-check-utilization
+.PHONY: cts route eco final gds clock-report clock-report-cts test-clock-report check-utilization test-check-utilization
 .PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
+.PHONY: unit-map unit-sizes
 .DELETE_ON_ERROR:
 
 all: place
@@ -144,7 +146,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 # skew, insertion delay and port registers of core_clk after every clock tree run
 # names in the flat design hold a literal '/' (the kept modules' cells), which the parasitics file
 # takes for its divider, so a copy declares another; a net left without parasitics fails the report
-CLOCK_REPORT = $(if $(2),sed -e '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(2) > $(3:.rpt=.spef) &&) \
+CLOCK_REPORT = $(if $(2),sed -e '/^\*DIVIDER \/$$/s/.*/*DIVIDER |/' $(2) > $(3:.rpt=.spef) &&) \
   CLOCK_DEF=$(1) CLOCK_SPEF=$(if $(2),$(3:.rpt=.spef)) SDC_FILE=$(FUNC_SDC) REPORT=$(3) \
   openroad -exit scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1 && \
   ! grep -E "STA-16(48|50)" $(3:.rpt=.log) | head -5 | grep .
@@ -152,7 +154,7 @@ CLOCK_REPORT = $(if $(2),sed -e '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(2) > $(3:.
 $(BUILD)/cts/clock.rpt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl
 	$(call CLOCK_REPORT,$(BUILD)/cts/cts.def,,$@) || { tail -20 $@; exit 1; }
 
-cts: $(BUILD)/cts/clock.rpt
+cts: $(BUILD)/cts/cts.odb
 
 # the bus nets of the placed design with their planned layers, for the router
 BUS_NETS := $(BUILD)/cts/bus_nets.txt
@@ -205,7 +207,11 @@ gds: $(FINAL_GDS)
 $(BUILD)/final/clock.rpt: $(FINAL_DEF) scripts/clock_report.tcl
 	$(call CLOCK_REPORT,$(FINAL_DEF),$(BUILD)/final/$(TOP).spef,$@) || { tail -20 $@; exit 1; }
 
-clock-report: $(BUILD)/cts/clock.rpt $(BUILD)/final/clock.rpt
+# the tree stage's report rests on estimated wires, which read the insertion delay about 50 ps long
+# (runs/, record 007), so the routed design's report alone is held to the targets at sign-off
+clock-report: $(BUILD)/final/clock.rpt
+
+clock-report-cts: $(BUILD)/cts/clock.rpt
 
 # the clock report on a limit that the tree cannot meet must fail
 test-clock-report: $(BUILD)/cts/cts.odb

@@ -557,12 +557,21 @@ e sits between them. The macros' pins are on one long side. Neighbours face
 each other in pairs across a shared channel, and pairs stand back to back. Both
 rows are oriented with their clock, address and control pins toward the band
 between them (the north row mirrored about the x axis). The band holds the
-loader at the west end beside the link pins, the bank read registers at the
-channel mouths, the stations, the engine and multiplier array in the middle,
-the factorization unit against the array, the assembler with the field and
-block buffers in the east third, and the output buffer and stream at the east
-edge. The southwest corner holds the clock entry, the register block, the
-crossings, the reset synchronizers and the scan pins.
+loader at the west end beside the link pins, the bank read and write
+registers between the channel mouths and the bank-select stations, the engine
+and multiplier array in the middle, the factorization unit against the array
+above the field, block and output buffers, the assembler below the field and
+block buffers, and the output stream at the east edge. The factorization unit
+also takes the northeast corner. The southwest corner holds the clock entry,
+the register block, the crossings, the reset synchronizers and the scan pins.
+The northwest corner holds no logic, since no unit's data passes there.
+
+The placement stage fences the loader, the assembler, the factorization unit,
+and the register block with the crossings to these places. A gate that
+synthesis names without a unit is fenced with the unit whose registers it
+feeds. The other units place freely. Fences that held the banks' registers
+along the channel mouths cost 16% more wire for no gain in slack (runs/,
+record 007).
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh that
 carries power only. M5 straps cross the macros' M4 power pins. The block's
@@ -603,7 +612,7 @@ direction lies on the layers named.
    * - loader write, each bank
      - 128 data, 9 x 10 address and controls
      - loader's write register to the macros' pins in the nine channels
-     - 1 (per-macro registers at the channel mouths)
+     - 1 (per-macro registers)
      - M4, M6
      - M3, M5
    * - link read, each bank
@@ -687,6 +696,74 @@ a site takes at least 4,278 cycles against the specification's limit of 5,000
 the loader 252 beats a site, both far below one per cycle.
 
 Macros: 18 x 16.72 x 42.0 um and 3 x 16.72 x 21.6 um, 13,724 um2.
+
+Synthesis of the frozen RTL at ``NUM_MULT`` = 2 gives 68,262 cells, 16,807 of
+them registers, against the requirements' estimate of about 50,000. The table
+is the output of ``make unit-sizes``. Logic cells that synthesis names without
+a unit count with the unit whose registers they feed. Clock gates are counted
+with the other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Estimate
+     - Ratio
+   * - engine (``u_engine``, ``u_mularray``)
+     - 26,063
+     - 6,312
+     - 24,000
+     - 1.09
+   * - factorization with its reciprocal (``u_factor``)
+     - 17,967
+     - 3,748
+     - 9,000
+     - 2.00
+   * - assembler (``u_assembler``)
+     - 7,382
+     - 1,652
+     - 6,000
+     - 1.23
+   * - loader and bank addressing (``u_loader``, ``u_bank0``, ``u_bank1``, ``u_link_sel``)
+     - 11,543
+     - 3,875
+     - 4,000
+     - 2.89
+   * - output stream and register block (``u_outstream``, ``u_regs``)
+     - 1,773
+     - 476
+     - 3,000
+     - 0.59
+   * - control and crossings (``u_ctrl``, ``u_cdc``, reset synchronizers)
+     - 3,500
+     - 744
+     - 4,000
+     - 0.88
+   * - buffer wrappers
+     - 34
+     - 0
+     -
+     -
+   * - total
+     - 68,262
+     - 16,807
+     - 50,000
+     - 1.37
+
+The excess is in registers that the estimate did not allow for, and each of
+them is a station or a store of the plan. The link read's two stations and the
+loader write's station hold 2,880 registers (each bank's read and per-macro
+write registers, 576 bits each, and the bank-select station's 576), and the
+engine's operand registers hold four links (2,304 bits). These account for
+about 13,000 cells with their multiplexers. The factorization unit keeps the
+unscaled and scaled words of a block row (960 bits each) for the pivot loop,
+and its reciprocal takes 5,503 cells. Each of the five largest register groups
+of every unit (listed by ``make unit-sizes``) serves a function of this
+specification. The smaller groups were not examined one by one. The planned
+size at ``NUM_MULT`` = 2 is corrected to 68,000 cells, 36% over the estimate,
+and the specification's limits allow 100,000.
 
 RTL freeze and outline
 ----------------------

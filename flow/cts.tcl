@@ -16,6 +16,16 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The fences served the global placement. The tree's buffers join no fence, so legalization would
+# push every one that stands in a fence out of it, far from its registers (runs/, record 007); from
+# here on detailed placement alone keeps the units in place.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Clock gates in the fast flavor and a stronger size, each moved to the middle of the registers that
 # it clocks: the trunk then carries the clock to the unit on large buffers and each gated tree stays
 # small, which shortens the insertion delay.

@@ -10,6 +10,147 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# unit of every cell: registers and kept modules carry their unit in their names, and a gate takes the
+# unit that most of the cells it feeds belong to, nearest first
+proc cell_units {block} {
+  set unit {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^(u_[a-z0-9_]+)\.} $name -> prefix]} {
+      dict set unit $name $prefix
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set votes {}
+    foreach inst $frontier {
+      set owner [dict get $unit [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [[$driver getInst] getName]
+          if {[dict exists $unit $source] || [[[$driver getInst] getMaster] isBlock]} continue
+          set count [expr {[dict exists $votes $source $owner] ? [dict get $votes $source $owner] + 1 : 1}]
+          dict set votes $source $owner $count
+        }
+      }
+    }
+    set frontier {}
+    foreach source [lsort [dict keys $votes]] {
+      set counts [dict get $votes $source]
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
+      dict set unit $source $best
+      lappend frontier [$block findInst $source]
+    }
+  }
+  return $unit
+}
+
+# units fenced to their places in the data flow: the loader at the west end beside the link pins,
+# the assembler below the field and block buffers, the factorization unit above them with the
+# northeast corner, and the register block and crossings in the southwest corner; the output stream
+# keeps the east edge, and the others place freely. Fences on the banks' registers along the channel
+# mouths cost 16% more wire for no slack (runs/, record 007), so the banks place freely too
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set band_low $core_lly
+set band_high $core_ury
+set row_end $core_llx
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  dict set macro_box $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  lassign [dict get $macro_box $name] llx lly urx ury
+  if {[string match u_bank1* $name]} {
+    set band_low [expr {max($band_low, $ury + $macro_halo)}]
+  } elseif {[string match u_bank0* $name]} {
+    set band_high [expr {min($band_high, $lly - $macro_halo)}]
+  }
+  if {[string match u_bank* $name]} {
+    set row_end [expr {max($row_end, $urx + $macro_halo)}]
+  }
+}
+lassign [dict get $macro_box u_field_buf.u_sram.u_macro] field_llx buffer_lly - buffer_ury
+set output_llx [lindex [dict get $macro_box u_out_buf.u_sram.u_macro] 0]
+set row_start [expr {$core_llx + $corner_width}]
+set west_end [expr {$row_start + $macro_channel / 2}]
+set unit_boxes [list \
+  u_loader [list [list $core_llx $band_low $west_end [expr {$band_low + $loader_height}]]] \
+  u_assembler [list [list [expr {$field_llx + $assembler_offset}] $band_low [expr {$output_llx - $macro_halo}] $buffer_lly]] \
+  u_factor [list [list [expr {$field_llx - $factor_reach}] $buffer_ury $core_urx $band_high] \
+    [list $row_end $band_high $core_urx $core_ury]] \
+  southwest [list [list $core_llx $core_lly [expr {$row_start - $macro_channel}] $band_low]] \
+]
+set unit_groups {u_loader u_loader u_assembler u_assembler u_factor u_factor u_regs southwest u_cdc southwest}
+
+foreach {name boxes} $unit_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] llx lly urx ury
+    odb::dbBox_create $region $llx $lly $urx $ury
+  }
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+set counts {}
+dict for {cell owner} [cell_units $block] {
+  if {[dict exists $unit_groups $owner]} {
+    set name [dict get $unit_groups $owner]
+    [dict get $groups $name] addInst [$block findInst $cell]
+    dict incr counts $name
+  }
+}
+dict for {name count} $counts {
+  set area 0.0
+  foreach inst [[dict get $groups $name] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set room 0.0
+  foreach box [[[dict get $groups $name] getRegion] getBoundaries] {
+    set room [expr {$room + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  }
+  puts [format "region %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name $count $area $room [expr {100 * $area / $room}]]
+}
+
+# buffers that repair adds join no group, and legalization would move every one that stands in a
+# fence out of it, far from the cells that it serves, so each joins the fence that it stands in
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq ""} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box group llx lly urx ury
+      if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined added cells joined the fence that they stand in"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -112,6 +253,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 global_connect
+join_fences
 detailed_placement
 check_placement -verbose
 

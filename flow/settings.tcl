@@ -50,6 +50,9 @@ set place_density 0.62
 set case_ports {test_mode scan_en}
 set port_buffer BUFx4_ASAP7_75t_R
 set place_seed 1
+set loader_height 26.0
+set assembler_offset -20.0
+set factor_reach 26.0
 
 # clock tree and later stages; times in ps
 set late_corners {slow SS fast FF}

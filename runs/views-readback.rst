@@ -1,0 +1,277 @@
+Hand-off views: read-back on run 005
+====================================
+
+``make views`` writes the views for the top level from the signed-off
+database (``build/eco/eco.odb``, with ``build/final/nunki_clv.{def,v,gds}``),
+each by its own script in ``flow/``, into ``build/views``. ``make views-check``
+reads each view back and fails on a difference, and ``make test-views-check``
+runs each check once on a faulty input, on which it must fail. The rules are
+in ``views.mk``, with the equivalence job in ``tools/views.mk``.
+
+The figures below come from run 005's database, read from its snapshot, with
+the views written into ``build/views_dev`` by three calls of make, for the
+targets ``views``, ``views-check`` and ``test-views-check`` in turn, each
+with these variables::
+
+   make -j3 TARGET VIEWS_DB=/var/cache/nunki/run005/eco.odb \
+     VIEWS_FINAL=/var/cache/nunki/run005/final VIEWS_DIR=build/views_dev \
+     VIEWS_SIGNOFF_REPORT=/var/cache/nunki/run005/signoff/report.json
+
+The views took about a minute, the checks 8.5 minutes and the tests on faulty
+inputs 4.5, on 4 threads a tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Written by
+   * - GDS
+     - ``nunki_clv.gds``, the file that sign-off read, fill included
+     - copied
+   * - abstract
+     - ``nunki_clv.lef``
+     - ``flow/views_lef.tcl``
+   * - timing models, functional mode
+     - ``nunki_clv_SS.lib`` (setup), ``nunki_clv_FF.lib`` (hold)
+     - ``flow/views_liberty.tcl``, one session a corner
+   * - netlists
+     - ``nunki_clv.v``, ``nunki_clv_pwr.v`` (with supplies, for LVS)
+     - ``flow/views_netlist.tcl``
+   * - parasitics
+     - ``nunki_clv_{SS,TT,FF}.spef``
+     - ``flow/views_spef.tcl``
+   * - constraints
+     - ``nunki_clv_func.sdc``, ``nunki_clv_shift.sdc``
+     - ``flow/views_sdc.tcl``
+
+Routing over the block
+----------------------
+
+The abstract blocks M1 to M8 over the whole block. M1 to M7 hold the
+block's cells, signals and straps, and M8 its own power mesh, whose straps are
+no pins, so the top routes nothing over the block on these layers and its M8
+mesh stops at the block's edge. The supply pins are the block's 13 VDD and
+13 VSS straps on M9, 1.6 um wide every 21.6 um over the block's height. The
+top joins them with its own M9 straps laid on them from beyond the edge, or
+with V9 from the layer above. M9 between the pins is blocked: the abstract
+writer blocked all of M9, pins included, and the script cuts that blockage
+back to the 27 gaps. The block has nothing above M9. Signal pins are on the
+west (132, M4), east (131, M4) and south (110, M5) edges.
+
+Constraints
+-----------
+
+The block's constraints take each port budget from the register whose clock
+arrival is nearest the mean, which sign-off's SDC procedures pick in the
+timed design. The written SDC names that register's clock pin in
+``-reference_pin``, where sign-off picks one at each corner. The pin is the
+one nearest the mean at SS, TT and FF together, within 0.2 ps of each mean
+here (``core_clk``: 283.1, 216.3 and 179.0 ps). Plain numbers cannot stand
+for the pin: its early arrival is 95 ps shorter at FF than at SS (165.6
+against 260.8 ps), so one number for each port either hides 95 ps of the
+core inputs' hold at FF or, taken from FF, turns their worst hold slack at SS
+(+56.1 ps, at ``u_loader.station_user``) into about -39 ps. The header of
+each SDC gives the pin's arrivals at the three corners. Beyond that,
+``set_driving_cell`` names no library, so that it binds at every corner, and
+the exceptions lose their comments, which stand in ``constraints/``.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back by
+     - Result
+   * - abstract
+     - ``scripts/views_check_lef.tcl``: the LEF into a database holding only
+       the technology, against the final DEF
+     - pass: outline 274.590 by 173.880 um, 375 pins with the layout's
+       layers, directions and shapes, VDD and VSS on M9 alone, M1 to M8
+       blocked over the whole block, M9 blocked between the pins
+   * - netlists
+     - the equivalence checker, register by register, and
+       ``scripts/views_check_netlist.py``, instance by instance and pin by pin
+     - pass: both netlists proved equal to the signed-off one (the SRAMs at
+       their pins, supplies tied in the copy with them); 552,280 instances
+       as signed off, each on VDD and VSS in the copy
+   * - constraints
+     - ``scripts/views_check_sdc.tcl`` in OpenSTA, each mode at each corner,
+       on the written netlist with sign-off's parasitics and with the written
+       ones, against the report's slack items
+     - pass: within 1.3 ps of the report on sign-off's parasitics (limit
+       2 ps); see the table below
+   * - timing models
+     - ``scripts/views_check_liberty.tcl``: a wrapper with the model as its
+       only cell, placed by the abstract, against the routed netlist with the
+       written parasitics, nine ports at SS and FF
+     - pass: see the table below
+   * - parasitics
+     - in the two timing checks above
+     - read, not judged alone; see below
+   * - GDS
+     - not read back; a byte copy of the file that sign-off read
+     -
+
+Worst slack in ps, in each mode at each corner. The report's figure is the
+worse of its items for registers and outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: report
+     - on sign-off's parasitics
+     - on the written ones
+     - Hold: report
+     - on sign-off's parasitics
+     - on the written ones
+   * - func SS
+     - +43.2
+     - +43.2
+     - +37.2
+     - +26.2
+     - +26.2
+     - +27.2
+   * - func TT
+     - +267.4
+     - +268.8
+     - +267.0
+     - +16.7
+     - +16.7
+     - +17.3
+   * - func FF
+     - +317.6
+     - +318.7
+     - +317.6
+     - +7.8
+     - +7.6
+     - +8.4
+   * - shift SS
+     - +5426.0
+     - +5427.0
+     - +5401.3
+     - +26.2
+     - +26.2
+     - +27.2
+   * - shift TT
+     - +5933.1
+     - +5934.4
+     - +5917.8
+     - +16.7
+     - +16.7
+     - +17.3
+   * - shift FF
+     - +6210.7
+     - +6211.8
+     - +6202.3
+     - +7.8
+     - +7.6
+     - +8.4
+
+The outputs' own worst slacks agree with the report's to 1.3 ps as well. The
+offsets of about 1 ps on setup are input paths (``link_tvalid`` in func,
+``scan_en`` in shift), whose budgets count from the one reference pin. The
+written parasitics come from the flow's own extraction, which gives 138.3 pF
+of wire capacitance where sign-off's gives 128.2 pF, so on them setup reads
+up to 24.7 ps worse (the ``scan_en`` paths in shift) and hold up to 1.0 ps
+better. They are shown, not judged.
+
+Port slack in ps, routed block against the model, with the same constraints
+on both sides (reference pins resolved to their arrivals at the corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SS setup: block
+     - model
+     - FF hold: block
+     - model
+   * - ``link_tdata[0]``
+     - 253.0
+     - 253.3
+     - 20.2
+     - 19.9
+   * - ``link_tvalid``
+     - 165.5
+     - 159.8
+     - 23.3
+     - 23.0
+   * - ``link_tready``
+     - 137.6
+     - 136.8
+     - 40.7
+     - 40.7
+   * - ``inv_tdata[0]``
+     - 392.3
+     - 391.8
+     - 42.5
+     - 42.5
+   * - ``inv_tready``
+     - 125.9
+     - 119.8
+     - 42.0
+     - 41.8
+   * - ``ahb_haddr[0]``
+     - 782.4
+     - 783.2
+     - 48.2
+     - 47.3
+   * - ``ahb_hwdata[0]``
+     - 785.3
+     - 785.5
+     - 30.0
+     - 29.3
+   * - ``ahb_hrdata[0]``
+     - 570.8
+     - 568.8
+     - 95.9
+     - 96.5
+   * - ``ahb_hreadyout``
+     - 974.2
+     - 973.0
+     - 50.5
+     - 51.2
+
+The check also compares hold at SS and setup at FF, all 36 figures within
+the same bounds. A model may be 8 ps more pessimistic than the block and
+2 ps more optimistic. The two largest differences, on the setup of
+``link_tvalid`` and ``inv_tready`` (-5.7 and -6.1 ps at SS), come from the
+layout tool's delay calculation, which writes the model: it gives an OA331x1
+on ``link_tvalid``'s path 5.6 ps more than OpenSTA does, and times that path
+at 159.6 ps itself.
+
+The models' delay arcs, the clock tree and clock-to-output, hold no derates:
+the outputs matched only once the wrapper applied the block's 5% early and
+late derates, and were 11 to 30 ps optimistic without them in a trial. Their
+setup and hold arcs do hold them. A top therefore times the block under the same
+derates as its own cells. The writer labels a model with the typical
+corner's conditions (0.70 V, 25 C); the script gives each the conditions of
+its corner's cell libraries. The writer also warns that it leaves out
+exceptions with ``-to``: these are the bounds and hold exceptions between the
+two clocks, and no port of the models has an arc to the other clock.
+
+Each check failed once on a faulty input: the abstract with
+``link_tdata[0]`` moved by 1.08 um, a netlist with the gate before
+``ahb_hresp``'s buffer changed from NAND2 to AND2 (not equivalent, and
+found by the instance comparison), the functional constraints with their
+reference pins removed (setup -116.1 ps against +43.2 at SS), and the FF model
+timed as the SS one (link_tready setup off by 259 ps).
+
+Not checked
+-----------
+
+The GDS is copied and not read. The three parasitics files hold one
+extraction, since the kit has one set of rules and no RC corners, as at
+sign-off. No TT model and no shift-mode model are written, the reset and scan
+ports are not among the compared ports, and the models' minimum period and
+pulse width checks are not compared. No top has yet placed the abstract, so
+pin access from the top and the top's supply connection to the M9 pins are
+untried. The SRAM paths rest on typical-only views, so their figures are
+estimates. The check on sign-off's parasitics read them from
+``build/signoff/nunki_clv/parasitics``, whose ``report.json`` was the
+snapshot's, byte for byte; the checks hold the report to the final DEF by its
+hash.

@@ -266,16 +266,12 @@ signoff: $(FINAL_GDS)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# layout pictures
-doc/layout_placed.png: $(BUILD)/place/placed.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_FILE=$@ \
-	  openroad -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
-
+# layout pictures: the placed cells by unit (the unit map below), and the routed design
 doc/layout.png: $(FINAL_DEF) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_SIGNALS=1 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ \
 	  openroad -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
-image: doc/layout_placed.png doc/layout.png doc/units_placed.png
+image: doc/layout_placed.png doc/layout.png
 
 # unit map: the placed cells by RTL unit, and the synthesized cells by unit against the estimates
 UNIT_MAP_SCRIPTS := scripts/unit_map.py scripts/check_floorplan.py
@@ -286,7 +282,7 @@ $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst &: $(BUILD)/place/placed
 
 unit-map: $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst
 
-doc/units_placed.png: $(BUILD)/place/unit_map.png
+doc/layout_placed.png: $(BUILD)/place/unit_map.png
 	cp $< $@
 
 $(BUILD)/synth/unit_sizes.rst: $(SYNTH_NETLIST) scripts/unit_sizes.py $(UNIT_MAP_SCRIPTS) flow/settings.tcl

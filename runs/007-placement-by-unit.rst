@@ -113,3 +113,109 @@ insertion for the same tree, 50 ps over the routed figure, so only the
 routed design's report is held to the targets at sign-off. The project's
 other scripts pass on this build: bus plan, utilization 51.8% at 1.594,
 SLVT 3.5%, floorplan and scan settings.
+
+Units of the chosen placement (``make unit-map`` on the placed design of
+commit 82a8886; the centroid is the mean of the cell centres, and the box
+holds 90% of the unit's cells, cut at equal percentiles from both ends).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Centroid x, y (um)
+     - 90% box x (um)
+     - 90% box y (um)
+   * - ``u_loader``
+     - 2,236
+     - 29.0, 58.5
+     - 6.2 to 43.7
+     - 47.1 to 71.4
+   * - ``u_bank0``
+     - 3,480
+     - 137.2, 82.1
+     - 31.6 to 256.2
+     - 35.8 to 126.8
+   * - ``u_bank1``
+     - 3,469
+     - 136.9, 58.6
+     - 29.8 to 250.5
+     - 15.5 to 116.0
+   * - ``u_link_sel``
+     - 2,251
+     - 131.4, 93.0
+     - 30.5 to 254.9
+     - 52.8 to 124.1
+   * - ``u_engine``
+     - 22,141
+     - 94.5, 87.7
+     - 35.0 to 178.1
+     - 54.9 to 122.2
+   * - ``u_mularray``
+     - 3,919
+     - 144.6, 105.6
+     - 129.1 to 168.6
+     - 89.5 to 123.3
+   * - ``u_factor`` (with ``u_recip``)
+     - 17,910
+     - 230.1, 126.0
+     - 164.5 to 270.6
+     - 100.8 to 168.3
+   * - ``u_factor.u_recip``
+     - 5,493
+     - 254.2, 151.9
+     - 218.4 to 271.1
+     - 127.6 to 170.2
+   * - ``u_assembler``
+     - 7,430
+     - 203.7, 60.2
+     - 168.4 to 240.0
+     - 47.4 to 73.3
+   * - ``u_outstream``
+     - 1,326
+     - 236.9, 63.2
+     - 23.1 to 272.0
+     - 49.8 to 75.2
+   * - ``u_regs``
+     - 436
+     - 22.9, 10.5
+     - 18.6 to 27.7
+     - 3.1 to 18.8
+   * - ``u_cdc``
+     - 1,277
+     - 22.0, 26.8
+     - 15.4 to 26.8
+     - 4.2 to 44.7
+   * - ``u_ctrl``
+     - 2,118
+     - 43.4, 43.8
+     - 26.1 to 58.4
+     - 17.4 to 73.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance to ``u_mularray`` cells (Manhattan, um)
+     - Run 005
+     - Run 007
+   * - ``u_factor``, centroids apart
+     - 79.3
+     - 105.9
+   * - ``u_factor``, mean over all pairs of cells
+     - 97.4
+     - 109.4
+   * - ``u_factor``, mean to the nearest array cell
+     - 33.0
+     - 33.4
+   * - ``u_factor.u_recip``, mean over all pairs
+     - 135.3
+     - 155.8
+
+The factorization unit now touches the array along its west end, but its
+mean distance grew, because its fence reaches into the northeast corner,
+where the reciprocal lands. The reciprocal is part of the pivot loop and
+sits 156 um from the array on average. The loop's stations are fixed in the
+RTL (14 cycles), so the distance costs only slack, and its paths met timing.
+A fence that keeps the reciprocal beside the array was not tried. The output
+stream's box still reaches the west end through its ``sites_done`` counter,
+which sits beside the control unit.

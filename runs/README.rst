@@ -69,3 +69,23 @@ with a name stands beside this file.
      - 0 (router and deck; 64,070 stock markers)
      - 12,272
      - 005-signoff-pass.rst
+   * - 006 bus layers
+     - c0727cc
+     - detailed route (run 005's clock-tree database, bus nets held to M2 to M6)
+     - +36.2
+     - 0
+     - +8.8
+     - none over the real capacity
+     - 0 (router)
+     - not extracted
+     - 006-bus-layers.rst
+   * - 007 units fenced
+     - 82a8886
+     - GDS; the project's clock report passes on the routed design
+     - +36.6
+     - 0
+     - +8.1
+     - none over the real capacity
+     - 0 (router)
+     - 12,493 (flow report, macros aside)
+     - 007-placement-by-unit.rst

@@ -89,3 +89,13 @@ with a name stands beside this file.
      - 0 (router)
      - 12,493 (flow report, macros aside)
      - 007-placement-by-unit.rst
+   * - 008 sign-off pass
+     - 43ae8a2
+     - GDS, SIGNOFF PASS, the project's scripts pass
+     - +45.0
+     - 0
+     - +8.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,387
+     - 008-signoff-pass.rst

@@ -13,17 +13,17 @@ nunki_clv,bench_pivot_loop_cycles_row4,14
 nunki_clv,bench_pivot_loop_cycles_row5,9
 nunki_clv,bench_steady_from_ns,22389
 nunki_clv,bench_steady_to_ns,60466
-nunki_clv,cell_area_um2,12271.9
+nunki_clv,cell_area_um2,12387.3
 nunki_clv,core_area_um2,45827
 nunki_clv,die_area_um2,47745.7
 nunki_clv,excepted_endpoints,1444
 nunki_clv,exceptions,15
-nunki_clv,hold_slack_ns,0.007805
+nunki_clv,hold_slack_ns,0.008133
 nunki_clv,max_delays_ns,13.333
 nunki_clv,period_ns,1.111
-nunki_clv,power_mw,63.3337
-nunki_clv,setup_slack_ns,0.043217
+nunki_clv,power_mw,63.7332
+nunki_clv,setup_slack_ns,0.044994
 nunki_clv,site_multiplier_cycles,8568
 nunki_clv,synth_cells,68262
 nunki_clv,timed_endpoints,87480
-nunki_clv,wire_length_um,749908
+nunki_clv,wire_length_um,829560

@@ -91,9 +91,11 @@ Bench runs are those of tb/README.rst.
      - The first bus table allowed only east-west layers in the band, but each
        column's read and write legs run about 38 um north-south.
      - medium
-     - Layers are given by direction: M4 and M6 east-west and M5 (M3 for short
-       legs) north-south in the band, M3 and M5 in the channels.
-     - the bus-plan script on the routed design
+     - Layers are given by direction: M4 and M6 east-west, M3 and M5
+       north-south, with a track budget for the channels and the band. The
+       router holds the bus nets to M2 to M6.
+     - the bus-plan script on the routed design, which counts each wire
+       segment in its own direction (runs/, records 006 and 008)
    * - S1
      - The configuration can change while the core copies it: a fabric reset
        100 ps before the core's load, or a COEFF write right after START,

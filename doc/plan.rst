@@ -401,7 +401,7 @@ document read them.
 
 Link read, at most 6 cycles, planned 4. Edge 0 loads the per-macro address
 registers of the bank with a read, edge 1 is the macro's own clock edge, edge
-2 loads the bank read register at the channel mouth (enabled only in the
+2 loads the bank read register of its column (enabled only in the
 cycle after a read), edge 3 loads the bank-select station and edge 4 the
 engine's operand register. Every monitor pulse is high in the cycle after its
 defining edge. The monitor of bank b starts at a read's edge 0 when it is

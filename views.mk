@@ -75,12 +75,16 @@ CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(VIEWS_NETLIST) CHECK_SPEF=$(VI
   REPORT=$(4) $(VIEWS_OPENROAD) scripts/views_check_sdc.tcl > $(4:.rpt=.log) 2>&1
 endef
 
-# the block side at corner $(1), into the folder $(2)
+# the block side at corner $(1), into the folder $(2): timed by the layout tool, which wrote the
+# model, and by OpenSTA into $(2)/sta, whose figures are shown beside it
 define views_check_block
-@mkdir -p $(2)
+@mkdir -p $(2)/sta
 CHECK_SIDE=block CHECK_CORNER=$(1) WORK=$(2) CHECK_NETLIST=$(VIEWS_NETLIST) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_OPENROAD) scripts/views_check_liberty.tcl > $(2)/block.log 2>&1 || \
+  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc $(LAYOUT) scripts/views_check_liberty.tcl > $(2)/block.log 2>&1 || \
   { tail -20 $(2)/block.log; exit 1; }
+CHECK_SIDE=block CHECK_CORNER=$(1) WORK=$(2)/sta CHECK_NETLIST=$(VIEWS_NETLIST) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
+  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_OPENROAD) scripts/views_check_liberty.tcl > $(2)/sta/block.log 2>&1 || \
+  { tail -20 $(2)/sta/block.log; exit 1; }
 endef
 
 # the model $(2) at corner $(1) against the block side in $(3); $(4) is the report
@@ -117,8 +121,8 @@ views-check: $(VIEWS_REPORTS) views-equivalence
 	  echo "SDC: worst slack in ps in each mode and corner, from the sign-off report, on sign-off's parasitics and on the written ones"; \
 	  printf '%-6s %-3s %-13s %9s %9s %7s  %-4s %9s %7s\n' mode "" figure report timed diff "" written diff; \
 	  cat $(VIEWS_SDC_REPORTS); echo; \
-	  echo "Liberty: port slack in ps at each corner, routed block against the model in a wrapper"; \
-	  printf '%-3s %-14s %-5s %9s %9s %7s\n' "" port check block model diff; \
+	  echo "Liberty: port slack in ps at each corner, routed block (layout tool) against the model in a wrapper (OpenSTA), and the block in OpenSTA"; \
+	  printf '%-3s %-14s %-5s %9s %9s %7s  %-4s %9s %7s\n' "" port check block model diff "" OpenSTA diff; \
 	  cat $(VIEWS_CHECK)/liberty_SS.rpt $(VIEWS_CHECK)/liberty_FF.rpt; } | tee $(VIEWS_CHECK)/summary.rpt
 	@echo "views-check PASS"
 

@@ -1,4 +1,4 @@
-# runs in openroad at CHECK_CORNER, once for each side. CHECK_SIDE block times the routed netlist
+# runs at CHECK_CORNER, once for each side. CHECK_SIDE block times the routed netlist
 # CHECK_NETLIST with CHECK_SPEF and the functional constraints CHECK_SDC, and writes WORK/constraints.sdc
 # and WORK/block.txt. CHECK_SIDE model times a wrapper around the model CHECK_LIB, placed by the
 # abstract CHECK_LEF, with the same constraints, and writes the comparison to REPORT.
@@ -104,14 +104,18 @@ link_design views_wrapper
 read_sdc $work/constraints.sdc
 set model [port_slacks]
 
-# the model must time each port as the routed block does. It carries the layout tool's delay
-# calculation, which differs from OpenSTA's by up to 6 ps on a path (an OA331x1 on link_tvalid's at
-# SS), so it may be that much more pessimistic; optimistic only by the rounding of its tables.
-set stream [open $work/block.txt]
-set block [read $stream]
-close $stream
-set pessimistic 8.0
-set optimistic 2.0
+# the model must time each port as the layout tool, which wrote it, times the routed block, within
+# the rounding of its tables. OpenSTA's delay calculation differs from the layout tool's by up to 12
+# ps on a path (inv_tready at SS in run 008), so its figures for the flat block are shown, not judged.
+proc read_slacks {path} {
+  set stream [open $path]
+  set slacks [read $stream]
+  close $stream
+  return $slacks
+}
+set block [read_slacks $work/block.txt]
+set sta [read_slacks $work/sta/block.txt]
+set tolerance 2.0
 set report [open $::env(REPORT) w]
 set failed 0
 foreach name $ports {
@@ -119,11 +123,13 @@ foreach name $ports {
     set flat [dict get $block $name $side]
     set cell [dict get $model $name $side]
     set difference [expr {$cell - $flat}]
-    set verdict [expr {$difference >= -$pessimistic && $difference <= $optimistic ? "PASS" : "FAIL"}]
+    set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
+    set other [dict get $sta $name $side]
     if {$verdict eq "FAIL"} {
       set failed 1
     }
-    set row [format "%-3s %-14s %-5s %9.1f %9.1f %7.1f  %s" $corner $name [expr {$side eq "max" ? "setup" : "hold"}] $flat $cell $difference $verdict]
+    set row [format "%-3s %-14s %-5s %9.1f %9.1f %7.1f  %-4s %9.1f %7.1f" $corner $name [expr {$side eq "max" ? "setup" : "hold"}] \
+      $flat $cell $difference $verdict $other [expr {$other - $flat}]]
     puts $report $row
     puts $row
   }

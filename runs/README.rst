@@ -99,3 +99,13 @@ with a name stands beside this file.
      - 0 (router and deck, 101 of 504 windows)
      - 12,387
      - 008-signoff-pass.rst
+   * - 009 release 1.0
+     - 7ba679a
+     - sign-off with --release on run 008's build, SIGNOFF PASS
+     - +45.0
+     - 0
+     - +8.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,387
+     - 009-release.rst

@@ -1,5 +1,11 @@
+// A bench sets no parameter, so each level's design file picks the multiplier count by this
+// define: 2 for nunki_clv, 4 for nunki_clv_m4.
+`ifndef NUNKI_NUM_MULT
+`define NUNKI_NUM_MULT 2
+`endif
+
 module nunki_clv #(
-  parameter int NUM_MULT = 2
+  parameter int NUM_MULT = `NUNKI_NUM_MULT
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,6 +1,22 @@
 TOP := nunki_clv
+
+# levels: the released block, and its derivative with four multipliers in a build folder of its own
+LEVEL ?= nunki_clv
+ifeq ($(LEVEL),nunki_clv)
 NUM_MULT := 2
 BUILD ?= build
+LEVEL_SETTINGS :=
+else ifeq ($(LEVEL),nunki_clv_m4)
+NUM_MULT := 4
+BUILD ?= build/nunki_clv_m4
+LEVEL_SETTINGS := flow/nunki_clv_m4.tcl
+else
+$(error no level $(LEVEL))
+endif
+SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS)))
+SIGNOFF_OUT := build/signoff/$(LEVEL)
+export LEVEL_SETTINGS
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/platform.tcl
 RTL ?= rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -17,12 +33,10 @@ include tools/tools.mk
 -include tools/verify.mk
 include views.mk
 
-FLOW_COMMON := flow/settings.tcl flow/platform.tcl
-
 .PHONY: ci all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
 .PHONY: cts route eco final gds clock-report clock-report-cts test-clock-report check-utilization test-check-utilization
 .PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
-.PHONY: unit-map unit-sizes
+.PHONY: unit-map unit-sizes signoff-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,18 +134,18 @@ test-check: $(BUILD)/place/placed.odb
 # floorplan and scan targets
 check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
-	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl
+	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS)
 
 test-check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/test_check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
-	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
+	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
 	  --work $(BUILD)/check
 
 ci-flow: check test-check check-floorplan test-check-floorplan
 
 # sign-off's early checks of the constraints and taps on the placed design
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/placed.def --out $(BUILD)/early
 
 # clock tree, then setup and hold repair in both modes at both corners; from here on each stage
 # times both modes, so SHIFT_SDC_FILE joins the functional constraints
@@ -160,7 +174,7 @@ cts: $(BUILD)/cts/cts.odb
 BUS_NETS := $(BUILD)/cts/bus_nets.txt
 
 $(BUS_NETS): $(BUILD)/cts/cts.odb scripts/check_busplan.py doc/plan.rst
-	$(PYTHON) scripts/check_busplan.py --plan doc/plan.rst --def $(BUILD)/cts/cts.def \
+	$(PYTHON) scripts/check_busplan.py --num-mult $(NUM_MULT) --plan doc/plan.rst --def $(BUILD)/cts/cts.def \
 	  --report $(BUILD)/cts/busplan.rpt --nets $@ > $(BUILD)/cts/busplan.log || { tail -20 $(BUILD)/cts/busplan.log; exit 1; }
 
 # global and detailed routing, antennas and fill
@@ -222,10 +236,10 @@ test-clock-report: $(BUILD)/cts/cts.odb
 
 # targets that signoff does not measure
 check-utilization: $(BUILD)/floorplan/floorplan.odb
-	$(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings $(SETTINGS)
 
 test-check-utilization: $(BUILD)/floorplan/floorplan.odb
-	if $(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings flow/settings.tcl \
+	if $(PYTHON) scripts/check_utilization.py --floorplan $(BUILD)/floorplan/floorplan.def --settings $(SETTINGS) \
 	  --target 0.60; then echo "the utilization check passed a target of 60%"; exit 1; fi
 	@echo "the utilization check fails on a target of 60%, as it must"
 
@@ -238,7 +252,7 @@ test-slvt-share: $(FINAL_DEF)
 	@echo "the SLVT check fails on a limit of 1%, as it must"
 
 check-busplan: $(FINAL_DEF)
-	$(PYTHON) scripts/check_busplan.py --plan doc/plan.rst --def $(FINAL_DEF) --report $(BUILD)/final/busplan.rpt
+	$(PYTHON) scripts/check_busplan.py --num-mult $(NUM_MULT) --plan doc/plan.rst --def $(FINAL_DEF) --report $(BUILD)/final/busplan.rpt
 
 # the same check on a copy of the plan that gives the link read three stations and its north-south
 # wire M3 alone
@@ -246,7 +260,7 @@ test-check-busplan: $(FINAL_DEF)
 	sed -e '/^   \* - link read, each bank$$/,/^   \* - /s/^     - 2 (/     - 3 (/' \
 	  -e '/^   \* - link read, each bank$$/,/^   \* - /s/^     - M3, M5$$/     - M3/' doc/plan.rst > $(BUILD)/final/plan_faulty.rst
 	! cmp -s doc/plan.rst $(BUILD)/final/plan_faulty.rst
-	if $(PYTHON) scripts/check_busplan.py --plan $(BUILD)/final/plan_faulty.rst --def $(FINAL_DEF) \
+	if $(PYTHON) scripts/check_busplan.py --num-mult $(NUM_MULT) --plan $(BUILD)/final/plan_faulty.rst --def $(FINAL_DEF) \
 	  --report $(BUILD)/final/busplan_faulty.rpt; then echo "the bus plan check passed a faulty plan"; exit 1; fi
 	grep -q "^FAIL link read, bank 0: .* data bits pass \[2\] stations, the plan gives 3" $(BUILD)/final/busplan_faulty.rpt
 	grep -q "^FAIL link read, bank 0: .* of the north-south wire on the plan's layers \['M3'\]" $(BUILD)/final/busplan_faulty.rpt
@@ -259,12 +273,22 @@ own-checks: $(OWN_CHECKS)
 
 test-own-checks: $(OWN_TESTS)
 
-# a whole sign-off on the routed design: the command first, then the project's own checks, each
-# of which runs even when an earlier one fails
+# a whole sign-off on the routed design, whose figures are compared with runs/signoff.csv: the
+# command first, then the project's own checks, each of which runs even when an earlier one fails
+SIGNOFF_JOBS := 8
+
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml --record -j 8; status=$$?; \
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# the same run, writing its figures into runs/signoff.csv; only after a change that moves them
+signoff-record: $(FINAL_GDS)
+	signoff run signoff/$(LEVEL).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# any target for the derivative: make signoff-m4, make views-m4, make place-m4
+%-m4: FORCE
+	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $*
 
 # layout pictures: the placed cells by unit (the unit map below), and the routed design
 doc/layout.png: $(FINAL_DEF) flow/image.tcl
@@ -276,17 +300,17 @@ image: doc/layout_placed.png doc/layout.png
 # unit map: the placed cells by RTL unit, and the synthesized cells by unit against the estimates
 UNIT_MAP_SCRIPTS := scripts/unit_map.py scripts/check_floorplan.py
 
-$(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst &: $(BUILD)/place/placed.odb $(UNIT_MAP_SCRIPTS) flow/settings.tcl
-	$(PYTHON) scripts/unit_map.py --def $(BUILD)/place/placed.def --settings flow/settings.tcl \
-	  --png $(BUILD)/place/unit_map.png --table $(BUILD)/place/unit_map.rst --title "$(TOP) placed: cells by unit"
+$(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst &: $(BUILD)/place/placed.odb $(UNIT_MAP_SCRIPTS) $(FLOW_COMMON)
+	$(PYTHON) scripts/unit_map.py --def $(BUILD)/place/placed.def --settings $(SETTINGS) \
+	  --png $(BUILD)/place/unit_map.png --table $(BUILD)/place/unit_map.rst --title "$(LEVEL) placed: cells by unit"
 
 unit-map: $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst
 
 doc/layout_placed.png: $(BUILD)/place/unit_map.png
 	cp $< $@
 
-$(BUILD)/synth/unit_sizes.rst: $(SYNTH_NETLIST) scripts/unit_sizes.py $(UNIT_MAP_SCRIPTS) flow/settings.tcl
-	$(PYTHON) scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl --table $@
+$(BUILD)/synth/unit_sizes.rst: $(SYNTH_NETLIST) scripts/unit_sizes.py $(UNIT_MAP_SCRIPTS) $(FLOW_COMMON)
+	$(PYTHON) scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) --table $@
 
 unit-sizes: $(BUILD)/synth/unit_sizes.rst
 

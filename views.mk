@@ -3,8 +3,8 @@
 VIEWS_DB ?= $(BUILD)/eco/eco.odb
 VIEWS_FINAL ?= $(BUILD)/final
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
-VIEWS_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics
+VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+VIEWS_SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_THREADS := 4
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_LOGS := $(VIEWS_DIR)/logs
@@ -17,7 +17,7 @@ VIEWS_POWER_NETLIST := $(VIEWS_DIR)/$(TOP)_pwr.v
 VIEWS_SPEF := $(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_DIR)/$(TOP)_TT.spef $(VIEWS_DIR)/$(TOP)_FF.spef
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 VIEWS_ALL := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
-VIEWS_SCRIPTS := flow/settings.tcl flow/platform.tcl
+VIEWS_SCRIPTS = $(FLOW_COMMON)
 
 .PHONY: views views-check test-views-check
 

@@ -18,7 +18,10 @@ proc cell_units {block} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[regexp {^(u_[a-z0-9_]+)\.} $name -> prefix]} {
+    if {[info exists ::recip_width] && [string match u_factor.u_recip.* $name]} {
+      dict set unit $name u_recip
+      lappend frontier $inst
+    } elseif {[regexp {^(u_[a-z0-9_]+)\.} $name -> prefix]} {
       dict set unit $name $prefix
       lappend frontier $inst
     }
@@ -92,6 +95,20 @@ set unit_boxes [list \
   southwest [list [list $core_llx $core_lly [expr {$row_start - $macro_channel}] $band_low]] \
 ]
 set unit_groups {u_loader u_loader u_assembler u_assembler u_factor u_factor u_regs southwest u_cdc southwest}
+
+# With four multipliers the pivot loop closes through a wider array: the array takes the north half
+# of the band west of the factorization unit, and the reciprocal stands between the two, so that
+# the loop's wires stay short.
+if {[info exists recip_width]} {
+  set factor_llx [expr {$field_llx - $factor_reach}]
+  set band_middle [expr {($band_low + $band_high) / 2}]
+  set recip_urx [expr {$factor_llx + $recip_width}]
+  dict set unit_boxes u_factor [list [list $recip_urx $buffer_ury $core_urx $band_high] \
+    [list $row_end $band_high $core_urx $core_ury]]
+  dict set unit_boxes u_recip [list [list $factor_llx $band_middle $recip_urx $band_high]]
+  dict set unit_boxes u_mularray [list [list [expr {$factor_llx - $array_width}] $band_middle $factor_llx $band_high]]
+  lappend unit_groups u_recip u_recip u_mularray u_mularray
+}
 
 foreach {name boxes} $unit_boxes {
   set region [odb::dbRegion_create $block $name]

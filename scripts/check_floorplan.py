@@ -40,9 +40,10 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Reads the settings files of a level, given as a list joined by ':'; later files win."""
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths.split(":"))
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         value = match.group(2)
         if value.startswith("{"):

@@ -1,5 +1,6 @@
 #!/bin/bash
-# continuous integration: function, flow through global placement, equivalence and early sign-off
+# continuous integration: function, flow through global placement, equivalence and early sign-off,
+# for nunki_clv and then for nunki_clv_m4
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,6 +41,13 @@ step equivalence make equivalence
 step early verdict build/ci/early signoff run signoff/nunki_clv.toml --early build/place/placed.def
 step reset-sim make reset-sim
 step scan-sim make scan-sim
+
+# the derivative with four multipliers: the locked bench, the flow through placement, equivalence and
+# early sign-off
+step m4-function verdict build/ci/m4-function signoff run signoff/nunki_clv_m4.toml --only lock,design,bench --out build/ci/signoff-m4-function
+step m4-flow make ci-flow-m4
+step m4-equivalence make equivalence-m4
+step m4-early verdict build/ci/m4-early signoff run signoff/nunki_clv_m4.toml --early build/nunki_clv_m4/place/placed.def --out build/ci/signoff-m4-early
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

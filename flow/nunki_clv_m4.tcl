@@ -1,0 +1,5 @@
+# nunki_clv_m4: four multipliers; what is not set here is as for nunki_clv
+
+# placement
+set recip_width 30.0
+set array_width 48.0

@@ -21,13 +21,36 @@ Parameters
      - Values
      - Meaning
    * - ``NUM_MULT``
-     - 2, 4, 6 (2 in this implementation)
+     - 2, 4, 6
      - real FP32 multipliers in the multiplier array
 
 The results are bit-identical for every accepted ``NUM_MULT``, because the
 order of every operation below is fixed and does not depend on it. Only the
-cycle count changes. The value 2 was chosen from the first synthesis and the
-throughput figures (section Sizes and margins).
+cycle count changes.
+
+Two levels are built from the same RTL and have the same pins. They differ
+only in ``NUM_MULT``, which the RTL takes from the define ``NUNKI_NUM_MULT``
+(2 when it is not defined), since a testbench sets no parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``NUM_MULT``
+     - Cycles a site (limit)
+     - Design file
+   * - ``nunki_clv``, release 1.0
+     - 2
+     - 4,284 (5,000)
+     - ``design.json``
+   * - ``nunki_clv_m4``, release 1.1
+     - 4
+     - 2,457 (2,500)
+     - ``designs/nunki_clv_m4.json``, which defines ``NUNKI_NUM_MULT`` as 4
+
+Both levels keep the module name ``nunki_clv``, so a chip instantiates one of
+them. The value 2 was chosen for the first release from the first synthesis.
+The derivative has the planned throughput (section Sizes and margins).
 
 Data formats
 ------------
@@ -564,7 +587,12 @@ above the field, block and output buffers, the assembler below the field and
 block buffers, and the output stream at the east edge. The factorization unit
 also takes the northeast corner. The southwest corner holds the clock entry,
 the register block, the crossings, the reset synchronizers and the scan pins.
-The northwest corner holds no logic, since no unit's data passes there.
+The northwest corner holds no logic. It mirrors the southwest corner,
+because both rows start at one x so that column e of both banks lines up, and
+it is the pin channel of bank 0's column 0, whose 139 signal pins face west
+into it. Moving bank 0's row into it would put each column's two macros 36 um
+apart in x, so that the bank-select station could no longer stand midway
+between them.
 
 The placement stage fences the loader, the assembler, the factorization unit,
 and the register block with the crossings to these places. A gate that
@@ -572,6 +600,14 @@ synthesis names without a unit is fenced with the unit whose registers it
 feeds. The other units place freely. Fences that held the banks' registers
 along the channel mouths cost 16% more wire for no gain in slack (runs/,
 record 007).
+
+In ``nunki_clv_m4`` the pivot loop closes through an array twice as wide, so
+the factorization unit, its reciprocal and the array are fenced side by side
+in the north half of the band: the array (48 um wide) at the east end of the
+engine, the reciprocal (30 um) against its east side, and the factorization
+unit east of that and in the northeast corner. In ``nunki_clv`` the
+reciprocal placed itself in the northeast corner, 156 um from the array
+(runs/, record 007).
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh that
 carries power only. M5 straps cross the macros' M4 power pins. The block's
@@ -585,7 +621,8 @@ southwest corner.
 Bus plan
 --------
 
-Every bus wider than 64 bits is listed below. The stations of a bus are the
+Every bus wider than 64 bits is listed below, for both levels. Only the
+multiplier operands differ between them. The stations of a bus are the
 registers between its two ends. Layers are given by direction. Every bus runs
 east-west on M4 and M6 and north-south on M3 and M5, and M2 and M1 carry only
 the pin access. M7 is left to the clock trunk, the M7 straps and the logic's
@@ -622,7 +659,7 @@ direction lies on the layers named.
      - M4, M6
      - M3, M5
    * - multiplier operands
-     - ``NUM_MULT`` x 64
+     - ``NUM_MULT`` x 64 (128 in ``nunki_clv``, 256 in ``nunki_clv_m4``)
      - engine and factorization unit to ``u_mularray``
      - 0 (pivot loop)
      - M4, M6
@@ -684,6 +721,13 @@ record 006).
 
 The 64-bit field and block buses share the band with these.
 
+In ``nunki_clv_m4`` the array's operands are 256 bits from each user and its
+products 128 bits back to both. The array stands in the north half of the
+band, 41 um high, with the engine on its west side and the reciprocal and the
+factorization unit on its east side. Each of those two edges is crossed by 384
+wires (a user's operands and the products) against about 1,160 tracks on M4
+and M6 in that height, a share of 33%.
+
 Sizes and margins
 -----------------
 
@@ -692,78 +736,108 @@ multiplications, in the engine; 140 for LDL and 250 for inversion per block in
 the factor unit, 780 a site. With ``NUM_MULT`` = 2 the engine issues 2 real
 products a cycle, 3,888 cycles a site, and the factor unit takes 390 more, so
 a site takes at least 4,278 cycles against the specification's limit of 5,000
-(10,000 multiplier-cycles against 10,200). The link read needs 96 link reads and
+(10,000 multiplier-cycles against 10,200). With ``NUM_MULT`` = 4 the engine
+takes 1,944 cycles and the factor unit 195, at least 2,139 a site against the
+derivative's limit of 2,500. The bench measures 4,284 and 2,457 cycles a site
+(8,568 and 9,828 multiplier-cycles, against 10,200). The link read needs 96 link reads and
 the loader 252 beats a site, both far below one per cycle.
 
 Macros: 18 x 16.72 x 42.0 um and 3 x 16.72 x 21.6 um, 13,724 um2.
 
-Synthesis of the frozen RTL at ``NUM_MULT`` = 2 gives 68,262 cells, 16,807 of
-them registers, against the requirements' estimate of about 50,000. The table
-is the output of ``make unit-sizes``. Logic cells that synthesis names without
-a unit count with the unit whose registers they feed. Clock gates are counted
-with the other cells.
+Synthesis of the frozen RTL gives 68,262 cells at ``NUM_MULT`` = 2 and
+76,558 at ``NUM_MULT`` = 4, against the requirements' estimate of about 50,000,
+which is made at four multipliers. The table is the output of
+``make unit-sizes`` and ``make unit-sizes-m4``. Logic cells that synthesis
+names without a unit count with the unit whose registers they feed. Clock
+gates are counted with the other cells, and the ratio is taken at four
+multipliers.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
+     - Cells at 2
+     - Registers at 2
+     - Cells at 4
+     - Registers at 4
      - Estimate
-     - Ratio
+     - Ratio at 4
    * - engine (``u_engine``, ``u_mularray``)
      - 26,063
      - 6,312
+     - 34,346
+     - 7,698
      - 24,000
-     - 1.09
+     - 1.43
    * - factorization with its reciprocal (``u_factor``)
      - 17,967
+     - 3,748
+     - 18,030
      - 3,748
      - 9,000
      - 2.00
    * - assembler (``u_assembler``)
      - 7,382
      - 1,652
+     - 7,363
+     - 1,652
      - 6,000
      - 1.23
    * - loader and bank addressing (``u_loader``, ``u_bank0``, ``u_bank1``, ``u_link_sel``)
      - 11,543
      - 3,875
+     - 11,519
+     - 3,875
      - 4,000
-     - 2.89
+     - 2.88
    * - output stream and register block (``u_outstream``, ``u_regs``)
      - 1,773
      - 476
+     - 1,723
+     - 476
      - 3,000
-     - 0.59
+     - 0.57
    * - control and crossings (``u_ctrl``, ``u_cdc``, reset synchronizers)
      - 3,500
      - 744
+     - 3,542
+     - 744
      - 4,000
-     - 0.88
+     - 0.89
    * - buffer wrappers
      - 34
+     - 0
+     - 35
      - 0
      -
      -
    * - total
      - 68,262
      - 16,807
+     - 76,558
+     - 18,193
      - 50,000
-     - 1.37
+     - 1.53
 
-The excess is in registers that the estimate did not allow for, and each of
-them is a station or a store of the plan. The link read's two stations and the
-loader write's station hold 2,880 registers (each bank's read and per-macro
-write registers, 576 bits each, and the bank-select station's 576), and the
-engine's operand registers hold four links (2,304 bits). These account for
-about 13,000 cells with their multiplexers. The factorization unit keeps the
-unscaled and scaled words of a block row (960 bits each) for the pivot loop,
-and its reciprocal takes 5,503 cells. Each of the five largest register groups
-of every unit (listed by ``make unit-sizes``) serves a function of this
-specification. The smaller groups were not examined one by one. The planned
-size at ``NUM_MULT`` = 2 is corrected to 68,000 cells, 36% over the estimate,
-and the specification's limits allow 100,000.
+Only the engine grows with ``NUM_MULT``. Two more multipliers add 3,789 cells
+to the array (about 1,680 for each multiplier, and the wider operand
+registers), and the engine's second lane adds 4,494, most of it the lane's
+sum and combine adders and its accumulator. The other units differ by at most
+4% (the output stream), from synthesis's choices on the same logic.
+
+The excess over the estimate is in registers that the estimate did not allow
+for, and each of them is a station or a store of the plan. The link read's two
+stations and the loader write's station hold 2,880 registers (each bank's read
+and per-macro write registers, 576 bits each, and the bank-select station's
+576), and the engine's operand registers hold four links (2,304 bits). These
+account for about 13,000 cells with their multiplexers, at either
+``NUM_MULT``. The factorization unit keeps the unscaled and scaled words of a
+block row (960 bits each) for the pivot loop, and its reciprocal takes 5,535
+cells. Each of the five largest register groups of every unit (listed by
+``make unit-sizes``) serves a function of this specification. The smaller
+groups were not examined one by one. The planned size is corrected to 68,000
+cells at ``NUM_MULT`` = 2 and 77,000 at ``NUM_MULT`` = 4, 53% over the
+estimate, and the specification's limits allow 100,000 at either.
 
 RTL freeze and outline
 ----------------------
@@ -771,23 +845,31 @@ RTL freeze and outline
 The RTL is frozen at commit d8c091e (the output stream's reset of its last
 flags). After the freeze an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and an ECO then follows the
-requirements' rules for a frozen design.
+requirements' rules for a frozen design. The one change since is the define
+that selects ``NUM_MULT`` for the derivative (commit e14a4bb), which leaves
+``nunki_clv``'s synthesized netlist byte-identical.
 
 The outline is frozen with it. The floorplan script derives it from the
-synthesized cell area and the macro area of this RTL at 52% starting
+synthesized cell area and the macro area of each level at 52% starting
 utilization and 1.6:1, and then adds rows until the mirrored north row's pins
-fall on their routing tracks.
+fall on their routing tracks. The derivative's outline was fixed when its
+first floorplan passed the floorplan check.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - ``nunki_clv``
+     - ``nunki_clv_m4``
    * - die
      - 274.590 x 173.880 um, 47,746 um2
+     - 281.124 x 178.200 um, 50,096 um2
    * - core
      - 270.270 x 169.560 um, 45,827 um2, origin (2.160, 2.160)
+     - 276.804 x 173.880 um, 48,131 um2, origin (2.160, 2.160)
    * - starting utilization
      - 51.8% (cells and macros over the core)
+     - 51.7%
    * - aspect
      - 1.594
+     - 1.592

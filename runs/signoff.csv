@@ -27,3 +27,31 @@ nunki_clv,site_multiplier_cycles,8568
 nunki_clv,synth_cells,68262
 nunki_clv,timed_endpoints,87480
 nunki_clv,wire_length_um,829560
+nunki_clv_m4,bench_cycles_per_site,2457
+nunki_clv_m4,bench_link_read_cycles,4
+nunki_clv_m4,bench_link_read_cycles_bank0,4
+nunki_clv_m4,bench_link_read_cycles_bank1,4
+nunki_clv_m4,bench_multipliers,4
+nunki_clv_m4,bench_pivot_loop_cycles,14
+nunki_clv_m4,bench_pivot_loop_cycles_row0,14
+nunki_clv_m4,bench_pivot_loop_cycles_row1,14
+nunki_clv_m4,bench_pivot_loop_cycles_row2,14
+nunki_clv_m4,bench_pivot_loop_cycles_row3,14
+nunki_clv_m4,bench_pivot_loop_cycles_row4,14
+nunki_clv_m4,bench_pivot_loop_cycles_row5,9
+nunki_clv_m4,bench_steady_from_ns,14137
+nunki_clv_m4,bench_steady_to_ns,35970
+nunki_clv_m4,cell_area_um2,13652
+nunki_clv_m4,core_area_um2,48130.7
+nunki_clv_m4,die_area_um2,50096.3
+nunki_clv_m4,excepted_endpoints,1444
+nunki_clv_m4,exceptions,15
+nunki_clv_m4,hold_slack_ns,0.002269
+nunki_clv_m4,max_delays_ns,13.333
+nunki_clv_m4,period_ns,1.111
+nunki_clv_m4,power_mw,71.9595
+nunki_clv_m4,setup_slack_ns,0.045233
+nunki_clv_m4,site_multiplier_cycles,9828
+nunki_clv_m4,synth_cells,76558
+nunki_clv_m4,timed_endpoints,94400
+nunki_clv_m4,wire_length_um,891459

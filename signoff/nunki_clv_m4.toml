@@ -81,3 +81,8 @@ reason = "test inputs, held by the tester for a whole test and by case analysis 
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite's HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave treats both alike"
+
+# equivalence with the RTL
+[[retimed]]
+registers = ["u_engine.accumulate_part*"]
+reason = "with two lanes each lane's part flag is a constant that runs through a four-stage delay line without reset, which the reset flushes in four core cycles; the RTL reader folds the constant through the line while synthesis keeps its registers. The equivalence check of the placed netlist (make equivalence-m4), with registers not paired one to one, proves it equal to the RTL"

@@ -15,6 +15,7 @@ $(error no level $(LEVEL))
 endif
 SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS)))
 SIGNOFF_OUT := build/signoff/$(LEVEL)
+PICTURE_SUFFIX := $(if $(LEVEL_SETTINGS),_m4)
 export LEVEL_SETTINGS
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/platform.tcl
 RTL ?= rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -291,11 +292,11 @@ signoff-record: $(FINAL_GDS)
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $*
 
 # layout pictures: the placed cells by unit (the unit map below), and the routed design
-doc/layout.png: $(FINAL_DEF) flow/image.tcl
+doc/layout$(PICTURE_SUFFIX).png: $(FINAL_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ \
 	  openroad -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
-image: doc/layout_placed.png doc/layout.png
+image: doc/layout_placed$(PICTURE_SUFFIX).png doc/layout$(PICTURE_SUFFIX).png
 
 # unit map: the placed cells by RTL unit, and the synthesized cells by unit against the estimates
 UNIT_MAP_SCRIPTS := scripts/unit_map.py scripts/check_floorplan.py
@@ -306,7 +307,7 @@ $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst &: $(BUILD)/place/placed
 
 unit-map: $(BUILD)/place/unit_map.png $(BUILD)/place/unit_map.rst
 
-doc/layout_placed.png: $(BUILD)/place/unit_map.png
+doc/layout_placed$(PICTURE_SUFFIX).png: $(BUILD)/place/unit_map.png
 	cp $< $@
 
 $(BUILD)/synth/unit_sizes.rst: $(SYNTH_NETLIST) scripts/unit_sizes.py $(UNIT_MAP_SCRIPTS) $(FLOW_COMMON)

@@ -13,7 +13,8 @@ set stream [open $::env(SIGNOFF_REPORT)]
 set signoff [json::json2dict [read $stream]]
 close $stream
 set digest [lindex [exec sha256sum $::env(SIGNED_DEF)] 0]
-if {![dict exists $signoff inputs build/final/$top.def] || [dict get $signoff inputs build/final/$top.def] ne $digest} {
+set signed $::env(SIGNED_DEF)
+if {![dict exists $signoff inputs $signed] || [dict get $signoff inputs $signed] ne $digest} {
   error "$::env(SIGNOFF_REPORT) is not the sign-off of $::env(SIGNED_DEF)"
 }
 set items {}

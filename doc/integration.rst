@@ -810,6 +810,76 @@ delay calculation on those paths, so a top that times the block in OpenSTA
 gives up that much margin there and hides no violation (runs/, the read-back
 of the hand-off views).
 
+The derivative nunki_clv_m4
+--------------------------
+
+``nunki_clv_m4`` is the speed grade with four multipliers. It is built from
+the same RTL with ``NUM_MULT`` = 4, has the same ports, the same module name,
+the same port budgets, supplies and scan chains, and its own outline, layout
+and views (``make views-m4``, under build/nunki_clv_m4/views). A chip uses
+one grade for all eight builders. Everything said above holds for it, except
+the figures below, which come from its sign-off run 010 on the layout that
+its release run signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nunki_clv``
+     - ``nunki_clv_m4``
+   * - cycles a site (bench workload)
+     - 4,284
+     - 2,457
+   * - sites a second at 900 MHz
+     - 210,000
+     - 366,000
+   * - die
+     - 274.590 x 173.880 um
+     - 281.124 x 178.200 um
+   * - core, lower left corner at (2.160, 2.160)
+     - 270.270 x 169.560 um
+     - 276.804 x 173.880 um
+   * - ``link_tdata`` pins, west edge
+     - y 46.188 to 62.412 um
+     - y 119.820 to 132.012 um
+   * - ``link_tvalid``, ``link_tready``
+     - y 65.964, 65.580 um
+     - y 73.740, 73.548 um
+   * - ``inv_tdata`` pins, east edge
+     - y 55.212 to 73.164 um
+     - y 52.620 to 75.468 um
+   * - south-edge pins (AHB, clocks, resets, scan)
+     - x 2.220 to 38.124 um
+     - x 2.316 to 38.124 um
+   * - M9 supply straps, 13 of each rail
+     - x 4.160 to 266.560 um, y 2.151 to 171.729 um
+     - x 4.160 to 266.560 um, y 2.151 to 176.049 um
+   * - setup, worst (func, SS)
+     - +45.0 ps
+     - +45.2 ps, in a multiplier of the array
+   * - hold, worst (FF)
+     - +8.1 ps, estimate
+     - +2.3 ps, estimate, a bank's write data into its SRAM
+   * - output setup, output hold
+     - +217.3 ps, +54.7 ps
+     - +227.6 ps, +54.6 ps
+   * - mean clock arrival at the registers, SS, TT, FF
+     - see Clocks
+     - 295.5, 225.3, 186.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.91%, 0.71% (estimates)
+     - 1.25%, 1.00% (estimates), leaving 0.75% and 1.00% to the top
+   * - power on the workload, TT
+     - 63.7 mW (estimate)
+     - 72.0 mW (estimate)
+
+The pin placer put the derivative's link data pins at the north end of the
+band, above the loader, so the top must take their positions from the
+derivative's own LEF. Its hold margin at FF is 2.3 ps against 8.1 ps in
+``nunki_clv``, on a path inside the block, so a top that reads the block's
+clock arrivals differently from the block's own sign-off should time the
+derivative flat.
+
 Left to the top level
 ---------------------
 

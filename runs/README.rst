@@ -109,3 +109,13 @@ with a name stands beside this file.
      - 0 (router and deck, 101 of 504 windows)
      - 12,387
      - 009-release.rst
+   * - 010 derivative, first sign-off
+     - fc08487 (``nunki_clv_m4``)
+     - GDS, sign-off FAIL (rtl: lane 1's constant part flags); the project's scripts pass
+     - +45.2
+     - 0
+     - +2.3
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 13,652
+     - 010-m4-first-signoff.rst

@@ -119,3 +119,13 @@ with a name stands beside this file.
      - 0 (router and deck, 105 of 522 windows)
      - 13,652
      - 010-m4-first-signoff.rst
+   * - 011 release 1.1, derivative
+     - e1dd0d6 (``nunki_clv_m4``, clean clone)
+     - GDS, sign-off with --release, SIGNOFF PASS; the project's scripts pass
+     - +45.2
+     - 0
+     - +2.3
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 13,652
+     - 011-m4-release.rst

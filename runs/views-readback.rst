@@ -324,3 +324,44 @@ A top that times the block in OpenSTA therefore sees ``inv_tready`` and
 ``link_tvalid`` up to 12 ps more pessimistic than the flat block, which costs
 it margin and hides no miss.
 
+
+Run 010, the derivative
+-----------------------
+
+The views of ``nunki_clv_m4`` (``make views-m4``) were written from run 010's
+database, which is the layout that release run 011 signed off (the clean
+clone's DEF is byte-identical), and read back against run 010's report and
+parasitics with ``make views-check-m4``. Every check passed except the
+standalone SDC at TT::
+
+   LEF PASS: 375 pins, layers and outline as in the layout
+   NETLIST PASS
+   views-equivalence PASS
+   func   TT  hold               11.8      13.8     2.0  FAIL
+   func   TT  output_hold        80.2      78.2    -2.0  FAIL
+   shift  TT  hold               11.8      13.8     2.0  FAIL
+   shift  TT  output_hold        80.2      78.2    -2.0  FAIL
+
+The written constraints take one reference register for all three corners,
+the one nearest the mean clock arrival at SS, TT and FF together, while
+sign-off picks one at each corner. In the derivative that register stands
+2.0 ps from TT's mean, so hold at TT reads 2.0 ps optimistic on inputs and
+2.0 ps pessimistic on outputs, at the check's bound of 2.0 ps. SS and FF are
+within 1.8 ps and 1.0 ps. The check was not changed. A writer that picks the
+register by its largest distance from any corner's mean, or writes a file
+for each corner, was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 010
+     - Result
+   * - SDC, each mode on sign-off's parasitics
+     - SS and FF within 1.8 ps of the report (func SS setup +45.2, FF hold
+       +2.3); TT 2.0 ps off on hold and output hold, FAIL
+   * - Liberty, 36 figures at SS and FF against the layout tool's block
+     - within 0.9 ps
+   * - Liberty against OpenSTA's block
+     - within 8.9 ps (``inv_tready`` hold at SS)
+   * - netlists
+     - 593,336 instances as signed off; both netlists proved equal

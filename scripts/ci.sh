@@ -42,12 +42,14 @@ step early verdict build/ci/early signoff run signoff/nunki_clv.toml --early bui
 step reset-sim make reset-sim
 step scan-sim make scan-sim
 
-# the derivative with four multipliers: the locked bench, the flow through placement, equivalence and
-# early sign-off
+# the derivative with four multipliers: the locked bench, the flow through placement, equivalence,
+# early sign-off and the reset and scan simulations
 step m4-function verdict build/ci/m4-function signoff run signoff/nunki_clv_m4.toml --only lock,design,bench --out build/ci/signoff-m4-function
 step m4-flow make ci-flow-m4
 step m4-equivalence make equivalence-m4
 step m4-early verdict build/ci/m4-early signoff run signoff/nunki_clv_m4.toml --early build/nunki_clv_m4/place/placed.def --out build/ci/signoff-m4-early
+step m4-reset-sim make reset-sim-m4
+step m4-scan-sim make scan-sim-m4
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -129,3 +129,13 @@ with a name stands beside this file.
      - 0 (router and deck, 105 of 522 windows)
      - 13,652
      - 011-m4-release.rst
+   * - 012 release 1.1, ``nunki_clv``
+     - e1dd0d6 (``nunki_clv``, clean clone)
+     - sign-off with --release, SIGNOFF PASS; the project's scripts pass
+     - +45.0
+     - 0
+     - +8.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,387
+     - 012-release.rst

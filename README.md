@@ -28,7 +28,8 @@ were rebuilt from synthesis and both release runs gave SIGNOFF PASS:
 own scripts passed on both builds.
 
 Release 1.0 (commit 7ba679a, `nunki_clv` alone) gave SIGNOFF PASS in its
-release run (runs/, record 009). `nunki_clv`'s synthesized netlist and
+release run (runs/, record 009; doc/signoff_excerpt.txt now holds record
+012's report, doc/signoff_excerpt_m4.txt record 011's). `nunki_clv`'s synthesized netlist and
 routed DEF in release 1.1 are byte-identical to release 1.0's.
 
 ## Targets and results
@@ -74,13 +75,13 @@ Closed:
 - CI runs both levels in 13 steps and passed from a clean clone of a73dd84
   with an empty HOME (24 minutes on a loaded machine). The scan shift simulation through all
   nine chains and the four-state reset simulation pass on both levels.
-- signoff/pending is empty.
 
 Open:
 - `make signoff` and `make signoff-m4` were not run on the release clone in
   this release; the release runs make every check that they make, and the
   project's scripts ran on the same builds.
-- The derivative's hand-off views pass their read-back except the
+- signoff/pending holds one row, `views-check-m4`: the derivative's hand-off
+  views pass their read-back except the
   standalone SDC at TT, whose single reference register reads hold 2.0 ps
   off the report, at the check's bound of 2.0 ps (runs/, read-back of the
   views, section Run 010).

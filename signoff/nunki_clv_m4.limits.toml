@@ -86,3 +86,9 @@ max = 2500
 figure = "site_multiplier_cycles"
 value = "bench_cycles_per_site * bench_multipliers"
 max = 10200
+
+# outline fixed at the derivative's first floorplan: 281.124 x 178.200 um,
+# 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 50096.3

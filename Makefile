@@ -37,7 +37,7 @@ include views.mk
 .PHONY: ci all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
 .PHONY: cts route eco final gds clock-report clock-report-cts test-clock-report check-utilization test-check-utilization
 .PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
-.PHONY: unit-map unit-sizes signoff-record
+.PHONY: unit-map unit-sizes signoff-record check-spares test-check-spares
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,7 +66,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # floorplan: outline, macros, rows, taps and pins
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call hash_inputs,$@,$(FLOORPLAN_INPUTS))
@@ -99,7 +99,7 @@ $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sha
 scan: $(BUILD)/scan/scan.odb
 
 # placement, scan chains and repair
-PLACE_INPUTS := $(BUILD)/scan/scan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+PLACE_INPUTS := $(BUILD)/scan/scan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/scan.odb FORCE
 	$(call hash_inputs,$@,$(PLACE_INPUTS))
@@ -135,12 +135,13 @@ test-check: $(BUILD)/place/placed.odb
 # floorplan and scan targets
 check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
-	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS)
+	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
+	  --pins doc/integration.rst --level $(LEVEL)
 
 test-check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/test_check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
 	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
-	  --work $(BUILD)/check
+	  --pins doc/integration.rst --level $(LEVEL) --work $(BUILD)/check
 
 ci-flow: check test-check check-floorplan test-check-floorplan
 
@@ -267,8 +268,21 @@ test-check-busplan: $(FINAL_DEF)
 	grep -q "^FAIL link read, bank 0: .* of the north-south wire on the plan's layers \['M3'\]" $(BUILD)/final/busplan_faulty.rpt
 	@echo "the bus plan check fails on a plan with three stations and M3 alone on the link read, as it must"
 
-OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan
-OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan
+# the spare cells of the final layout against their placed masters and places
+check-spares: $(FINAL_DEF)
+	$(PYTHON) scripts/check_spares.py --placed $(BUILD)/place/placed.def --final $(FINAL_DEF) --settings $(SETTINGS)
+
+# the same check on a copy of the final layout in which one spare inverter became a buffer
+test-check-spares: $(FINAL_DEF)
+	sed -E '0,/^( *- spare_r[0-9]+c[0-9]+_invx2_0 )INVx2_/s//\1BUFx2_/' $(FINAL_DEF) > $(BUILD)/final/spares_faulty.def
+	! cmp -s $(FINAL_DEF) $(BUILD)/final/spares_faulty.def
+	if $(PYTHON) scripts/check_spares.py --placed $(BUILD)/place/placed.def --final $(BUILD)/final/spares_faulty.def \
+	  --settings $(SETTINGS) > $(BUILD)/final/spares_faulty.log; then echo "the spare check passed a resized spare"; exit 1; fi
+	grep -q "^FAIL spare spare_r[0-9]*c[0-9]*_invx2_0 was INVx2_ASAP7_75t_R" $(BUILD)/final/spares_faulty.log
+	@echo "the spare check fails on a resized spare, as it must"
+
+OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares
+OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares
 
 own-checks: $(OWN_CHECKS)
 
@@ -276,10 +290,12 @@ test-own-checks: $(OWN_TESTS)
 
 # a whole sign-off on the routed design, whose figures are compared with runs/signoff.csv: the
 # command first, then the project's own checks, each of which runs even when an earlier one fails
+# RELEASE=1 adds the release bars
 SIGNOFF_JOBS := 8
+SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE); status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -73,167 +73,126 @@ Pins
 Signal pins are 24 nm wide and 84 nm deep, with their outer side on the
 outline. They are on M4 on the west and east edges and on M5 on the south
 edge, so that the top reaches each pin in its layer's preferred direction.
-Adjacent pins stand at least 96 nm (two tracks) apart. The north edge has no
-pins. The pin placer ordered the bits of each bus by the logic that they
-reach rather than by index. The top therefore takes each pin's position from
-the LEF abstract and not from the bit number.
+The north edge has no pins. Every pin has a fixed place, set by
+``flow/pins.tcl`` from the data flow, and the floorplan check holds the
+placed pins to the tables below.
 
-The table gives the pin centres along each edge in the layout of sign-off run
-008, ordered from the low end of the edge.
+- The link stream is on the west edge, centred on the rows of the loader's
+  fence at the west end of the band.
+- The inverse stream is on the east edge, centred on the rows between the
+  south bank's halo and the output buffer's, where the output stream is
+  placed. The rows beside the output buffer are too short to hold cells.
+- The test pins, the AHB port, both clocks and both resets are on the south
+  edge under the register block, from 4 um east of the core's southwest
+  corner. Each clock pin has 0.768 um of free edge on both sides.
 
-.. list-table::
+Within a row of the table the ports follow one another at the row's pitch
+from the first centre, in the order given, and ``bus[0:127]`` runs from bit 0
+to bit 127. Centres count along the edge from the die's southwest corner,
+so a row's y or x is the same at both levels where the outline does not
+move it. The pitch of 0.192 um is four tracks on both M4 and M5.
+
+.. list-table:: Pins of nunki_clv
    :header-rows: 1
 
    * - Edge
-     - Ports
-     - Dir
      - Layer
-     - Centre along the edge (um)
-   * - west (x = 0)
-     - ``link_tdata[127:0]``
-     - in
-     - M4
-     - y 46.188 to 62.412
+     - First centre (um)
+     - Pitch (um)
+     - Ports, in order from the first
    * - west
-     - ``link_tlast``
-     - in
      - M4
-     - y 64.620
-   * - west
-     - ``link_tuser``
-     - in
-     - M4
-     - y 65.292
-   * - west
-     - ``link_tready``
-     - out
-     - M4
-     - y 65.580
-   * - west
-     - ``link_tvalid``
-     - in
-     - M4
-     - y 65.964
-   * - east (x = 274.590)
-     - ``inv_tdata[127:0]``
-     - out
-     - M4
-     - y 55.212 to 73.164
+     - y 46.620
+     - 0.192
+     - ``link_tdata[0:127]``, ``link_tuser``, ``link_tlast``, ``link_tvalid``, ``link_tready``
    * - east
-     - ``inv_tvalid``
-     - out
      - M4
-     - y 66.156
-   * - east
-     - ``inv_tready``
-     - in
-     - M4
-     - y 66.732
-   * - east
-     - ``inv_tlast``
-     - out
-     - M4
-     - y 67.020
-   * - south (y = 0)
-     - ``ahb_htrans[0]`` (not read by the block)
-     - in
-     - M5
-     - x 2.220
+     - y 47.724
+     - 0.192
+     - ``inv_tdata[0:127]``, ``inv_tlast``, ``inv_tvalid``, ``inv_tready``
    * - south
-     - ``scan_in[4:0]``
-     - in
      - M5
-     - x 2.316 to 2.700
+     - x 6.204
+     - 0.192
+     - ``scan_in[0:8]``, ``scan_out[0:8]``, ``test_mode``, ``scan_en``
    * - south
-     - ``fabric_clk``
-     - in
      - M5
-     - x 26.220
+     - x 10.044
+     - 0.192
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_htrans[0:1]``, ``ahb_hsize[0:2]``, ``ahb_haddr[0:11]``, ``ahb_hready``, ``ahb_hwdata[0:31]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0:31]``
    * - south
-     - ``ahb_hrdata[31:0]``
-     - out
      - M5
-     - x 26.316 to 35.724
-   * - south
-     - ``ahb_hwdata[31:0]``
-     - in
-     - M5
-     - x 26.508 to 32.748
-   * - south
+     - x 27.132
+     - 0.192
      - ``fabric_rst_n``
-     - in
-     - M5
-     - x 30.252
    * - south
+     - M5
+     - x 27.900
+     - 0.192
+     - ``fabric_clk``
+   * - south
+     - M5
+     - x 28.668
+     - 0.192
      - ``core_rst_n``
-     - in
-     - M5
-     - x 30.540
    * - south
-     - ``test_mode``
-     - in
      - M5
-     - x 30.924
-   * - south
-     - ``ahb_haddr[11:0]``
-     - in
-     - M5
-     - x 31.596 to 33.804
-   * - south
-     - ``scan_out[8:0]``
-     - out
-     - M5
-     - x 32.172 to 35.340
-   * - south
-     - ``ahb_htrans[1]``
-     - in
-     - M5
-     - x 32.844
-   * - south
-     - ``ahb_hready``
-     - in
-     - M5
-     - x 32.940
-   * - south
-     - ``ahb_hsel``
-     - in
-     - M5
-     - x 33.900
-   * - south
-     - ``ahb_hsize[2:0]``
-     - in
-     - M5
-     - x 33.996 to 34.572
-   * - south
-     - ``ahb_hreadyout``
-     - out
-     - M5
-     - x 34.380
-   * - south
-     - ``ahb_hresp``
-     - out
-     - M5
-     - x 34.668
-   * - south
-     - ``ahb_hwrite``
-     - in
-     - M5
-     - x 34.860
-   * - south
-     - ``scan_in[8:5]``
-     - in
-     - M5
-     - x 37.644 to 37.932
-   * - south
-     - ``scan_en``
-     - in
-     - M5
-     - x 38.028
-   * - south
+     - x 29.436
+     - 0.192
      - ``core_clk``
-     - in
+
+.. list-table:: Pins of nunki_clv_m4
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - First centre (um)
+     - Pitch (um)
+     - Ports, in order from the first
+   * - west
+     - M4
+     - y 46.620
+     - 0.192
+     - ``link_tdata[0:127]``, ``link_tuser``, ``link_tlast``, ``link_tvalid``, ``link_tready``
+   * - east
+     - M4
+     - y 48.780
+     - 0.192
+     - ``inv_tdata[0:127]``, ``inv_tlast``, ``inv_tvalid``, ``inv_tready``
+   * - south
      - M5
-     - x 38.124
+     - x 6.204
+     - 0.192
+     - ``scan_in[0:8]``, ``scan_out[0:8]``, ``test_mode``, ``scan_en``
+   * - south
+     - M5
+     - x 10.044
+     - 0.192
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_htrans[0:1]``, ``ahb_hsize[0:2]``, ``ahb_haddr[0:11]``, ``ahb_hready``, ``ahb_hwdata[0:31]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0:31]``
+   * - south
+     - M5
+     - x 27.132
+     - 0.192
+     - ``fabric_rst_n``
+   * - south
+     - M5
+     - x 27.900
+     - 0.192
+     - ``fabric_clk``
+   * - south
+     - M5
+     - x 28.668
+     - 0.192
+     - ``core_rst_n``
+   * - south
+     - M5
+     - x 29.436
+     - 0.192
+     - ``core_clk``
+
+The west and south rows are at the same places at both levels, because the
+banks and the southwest corner do not move with the outline. The east row
+follows the output buffer, whose place scales with the core's width.
 
 The supply pins are listed under Supplies. ``ahb_htrans[0]`` is still
 connected at the top, although the block treats SEQ and NONSEQ alike.

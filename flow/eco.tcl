@@ -27,14 +27,16 @@ proc worst_slack {side} {
   return $slack
 }
 
-# a round opens only where the routed design misses setup or hold at a corner, or the router left markers
+# A round opens where the routed design misses setup, holds less than the hold target at a corner,
+# or the router left markers. The repair at global routing reads the wires into the SRAMs' data pins
+# slower than extraction does, so their hold at FF is repaired here, on the extracted wires.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set drc_file [open $build/route/drc.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $drc_file]]]
 close $drc_file
 puts "eco: setup $setup ps, hold $hold ps, $markers router markers"
-if {$setup < 0 || $hold < 0 || $markers > 0} {
+if {$setup < 0 || $hold < $eco_hold_target || $markers > 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin

@@ -8,7 +8,7 @@ link_design $top
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# outline from the netlist at the starting utilization
+# outline fixed at RTL freeze; the starting utilization is measured against it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,41 +22,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_object [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] getSite]
-set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+lassign $die_size die_width die_height
 set core_llx $core_margin
 set core_lly $core_margin
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+set core_urx [expr {$die_width - $core_margin}]
+set core_ury [expr {$die_height - $core_margin}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
 # The north row is mirrored, so its pins stand below the core's top edge by their offset from the
-# macro's foot in the LEF. Rows are added until those pins fall on the tracks of their layer, which
-# the router needs to reach them.
+# macro's foot in the LEF. The router reaches them only if they fall on the tracks of their layer,
+# which the outline was chosen for.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
 lassign [$grid getGridPatternY 0] track_origin track_count track_step
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set pin_box [[$sram_master findMTerm {rd_out[0]}] getBBox]
 set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set rows [expr {round($core_height / $row_height)}]
-set added_rows 0
-while {(round(($core_lly + ($rows + $added_rows) * $row_height) * $dbu) - $pin_offset - $track_origin) % $track_step} {
-  incr added_rows
-}
-if {$added_rows} {
-  set core_height [expr {($rows + $added_rows) * $row_height}]
-  set core_ury [expr {$core_lly + $core_height}]
-  initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury]
-  source $platform/openRoad/make_tracks.tcl
+if {(round($core_ury * $dbu) - $pin_offset - $track_origin) % $track_step} {
+  error "the north bank's pins miss the $pin_layer_horizontal tracks at a core top of $core_ury um"
 }
 
 # link banks: bank 0 along the north edge, bank 1 along the south edge, column e of both at one x.
@@ -138,25 +124,14 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$macro_channel + 2}]
 
-# pins by interface: link stream west and inverse stream east within the band,
-# AHB, clocks, resets and test at the southwest corner
-proc port_names {pattern} {
-  lmap port [get_ports $pattern] { get_full_name $port }
-}
-set band_pins "[expr {$band_low + $macro_halo}]-[expr {$band_high - $macro_halo}]"
-set_io_pin_constraint -pin_names [port_names link_*] -region left:$band_pins
-set_io_pin_constraint -pin_names [port_names inv_*] -region right:$band_pins
-set corner_pins [concat [port_names ahb_*] [port_names {core_clk core_rst_n fabric_clk fabric_rst_n test_mode scan_en}] \
-  [port_names scan_in*] [port_names scan_out*]]
-set_io_pin_constraint -pin_names $corner_pins -region bottom:$core_llx-[expr {$core_llx + $corner_width}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source flow/pins.tcl
 
 # record
 set report [open $build/floorplan/floorplan.rpt w]
 puts $report "cell_area_um2 [format %.2f $cell_area]"
 puts $report "macro_area_um2 [format %.2f $macro_area]"
 puts $report "core_um [format {%.3f %.3f %.3f %.3f} $core_llx $core_lly $core_urx $core_ury]"
-puts $report "die_um [format {%.3f %.3f} [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]]"
+puts $report "die_um [format {%.3f %.3f} $die_width $die_height]"
 puts $report "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 puts $report "aspect [format %.4f [expr {$core_width / $core_height}]]"
 close $report

@@ -168,6 +168,9 @@ proc join_fences {} {
   puts "fences: $joined added cells joined the fence that they stand in"
 }
 
+# spare cells, fixed before the placement so that every cell places around them
+source flow/spares.tcl
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -249,6 +252,7 @@ foreach {clock strips} [list core_clk $scan_chains_core fabric_clk $scan_chains_
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [$block findInst [get_full_name $cell]]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops $inst
     }

@@ -11,7 +11,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set power_only_layers {M8 M9}
 
-# floorplan
+# floorplan; the outline was fixed at RTL freeze from the starting utilization and aspect
+set die_size {274.590 173.880}
 set utilization 0.52
 set aspect 1.6
 set core_margin 2.16
@@ -26,6 +27,9 @@ set buffer_places {
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_pitch 0.192
+set pin_size {0.084 0.024}
+set clock_pin_gap 0.768
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -50,6 +54,14 @@ set place_density 0.62
 set case_ports {test_mode scan_en}
 set port_buffer BUFx4_ASAP7_75t_R
 set place_seed 1
+
+# spare cells: a group at each point of the grid, each cell within the reach of its point
+set spare_columns 11
+set spare_band_rows 4
+set spare_reach_um 6.0
+set spare_flavor R
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_mix {INVx2 2 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 SDFHx1 2}
 set loader_height 26.0
 set assembler_offset -20.0
 set factor_reach 26.0
@@ -64,6 +76,7 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set setup_margin 0
 set hold_margin 10
+set eco_hold_target 8
 
 # routing; the lower layers carry the pin access, so global routing leaves more of them free
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -23,6 +23,9 @@ RESET_SYNC_MODULES = {"nunki_reset_sync"}
 SYNC_MODULES = {"nunki_sync"}
 PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
 CLOCK_CELLS = re.compile(r"^(BUF|HB|INV|ICG)")
+SPARE_PREFIX = "spare_"
+SPARE_REACH = 25.0
+NO_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # pins that face west in each orientation, after the LEF's pins on the x = 0 edge
 PINS_WEST = {"N": True, "FS": True, "S": False, "FN": False}
@@ -298,11 +301,60 @@ def check_macros(layout, masters, settings, core):
     return banks
 
 
-def check_pins(layout, settings, core, banks):
+def expand_ports(text):
+    """Port names of a table cell, in order: ``bus[0:127]`` runs from bit 0 to bit 127."""
+    ports = []
+    for item in re.findall(r"``([^`]+)``", text):
+        match = re.match(r"^(\w+)\[(\d+):(\d+)\]$", item)
+        if match:
+            first, last = int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            ports += [f"{match.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+        else:
+            ports.append(item)
+    return ports
+
+
+def read_pin_table(path, level):
+    """The rows of the list-table titled 'Pins of LEVEL': edge, layer, first centre, pitch, ports."""
+    lines = open(path).read().splitlines()
+    title = f".. list-table:: Pins of {level}"
+    if title not in (line.strip() for line in lines):
+        raise SystemExit(f"{path}: no table '{title[15:]}'")
+    start = [line.strip() for line in lines].index(title)
+    cells = []
+    for line in lines[start + 1:]:
+        if line.strip() and not line.startswith(" "):
+            break
+        match = re.match(r"^\s+(\*)?\s+- (.*)$", line)
+        if match:
+            if match.group(1):
+                cells.append([])
+            cells[-1].append(match.group(2).strip())
+        elif line.strip() and cells and not line.strip().startswith(":"):
+            cells[-1][-1] += " " + line.strip()
+    if not cells or cells[0][:4] != ["Edge", "Layer", "First centre (um)", "Pitch (um)"]:
+        raise SystemExit(f"{path}: the table of {level} does not start with Edge, Layer, First centre (um), Pitch (um)")
+    rows = []
+    for row in cells[1:]:
+        if len(row) != 5:
+            raise SystemExit(f"{path}: a row of the table of {level} has {len(row)} cells: {row}")
+        edge, layer, first, pitch, ports = row
+        match = re.match(r"^[xy] (-?[\d.]+)$", first)
+        if edge not in ("west", "east", "south", "north") or not match:
+            raise SystemExit(f"{path}: unreadable row of the table of {level}: {row}")
+        rows.append((edge, layer, float(match.group(1)), float(pitch), expand_ports(ports)))
+    return rows
+
+
+def check_pins(layout, pin_rows):
     die_llx, die_lly, die_urx, die_ury = layout.die
-    band_low = max(box[3] for _, box in banks[1].values())
-    band_high = min(box[1] for _, box in banks[0].values())
-    corner_end = core[0] + float(settings["corner_width"])
+    expected = {}
+    for edge, layer, first, pitch, ports in pin_rows:
+        for index, port in enumerate(ports):
+            if port in expected:
+                fail(f"pin {port} is listed twice in the pin table")
+            expected[port] = (edge, layer, first + index * pitch)
     for name, (layers, location, special) in layout.pins.items():
         if special:
             if set(layers) != {"M9"}:
@@ -311,21 +363,19 @@ def check_pins(layout, settings, core, banks):
         if location is None:
             fail(f"pin {name} is not placed")
             continue
+        if name not in expected:
+            fail(f"pin {name} is not in the pin table")
+            continue
+        edge, layer, along = expected.pop(name)
         x, y = location
-        for layer in layers:
-            if int(layer[1:]) > TOP_SIGNAL_LAYER:
-                fail(f"pin {name} is on {layer}, above the signal layers")
-        if name.startswith("link_"):
-            side_ok = abs(x - die_llx) < 0.5 and band_low <= y <= band_high
-            where = "the west edge within the band"
-        elif name.startswith("inv_"):
-            side_ok = abs(x - die_urx) < 0.5 and band_low <= y <= band_high
-            where = "the east edge within the band"
-        else:
-            side_ok = abs(y - die_lly) < 0.5 and x <= corner_end
-            where = "the south edge at the southwest corner"
-        if not side_ok:
-            fail(f"pin {name} at ({x:.2f}, {y:.2f}) is not on {where}")
+        if layers != [layer]:
+            fail(f"pin {name} is on {layers}, the table gives {layer}")
+        edge_position = {"west": (x, die_llx), "east": (x, die_urx), "south": (y, die_lly), "north": (y, die_ury)}[edge]
+        position = y if edge in ("west", "east") else x
+        if abs(edge_position[0] - edge_position[1]) > 0.5 or abs(position - along) > 1e-3:
+            fail(f"pin {name} at ({x:.3f}, {y:.3f}) is not on the {edge} edge at {along:.3f} um")
+    for name in sorted(expected)[:5]:
+        fail(f"pin {name} of the pin table is not in the layout")
 
 
 def first_stage(layout, masters, flop, prefix):
@@ -433,9 +483,98 @@ def chain_successor(layout, masters, net):
     return found
 
 
+def spare_groups(layout):
+    groups = defaultdict(dict)
+    for name, (master, location) in layout.components.items():
+        match = re.match(r"^(spare_r\d+c\d+)_(\w+)$", name)
+        if match:
+            groups[match.group(1)][match.group(2)] = (name, master, location)
+        elif name.startswith(SPARE_PREFIX):
+            fail(f"spare cell {name} belongs to no group")
+    return groups
+
+
+def check_spares(layout, masters, settings, band):
+    """Spare groups: the mix, fixed places, tied inputs, open outputs, their clocks, and their reach, which is the
+    distance from a logic cell to the nearest cell of a group."""
+    groups = spare_groups(layout)
+    if not groups:
+        fail("the layout has no spare cells")
+        return groups
+    flavor = settings["spare_flavor"]
+    mix = settings["spare_mix"]
+    wanted = {}
+    for cell, count in zip(mix[0::2], mix[1::2]):
+        for index in range(int(count)):
+            wanted[f"{cell.lower()}_{index}"] = f"{cell}_ASAP7_75t_{flavor}"
+    tie = settings["spare_tie_cell"]
+    for kind in ("gates", "flops"):
+        wanted[f"tie_{kind}"] = tie
+    row_start = layout.core()[0] + float(settings["corner_width"])
+    boxes = []
+    cells = 0
+    for group, members in sorted(groups.items()):
+        if sorted(members) != sorted(wanted):
+            fail(f"{group} holds {sorted(members)}, not the mix {sorted(wanted)}")
+            continue
+        xs = []
+        ys = []
+        for label, (name, master, location) in members.items():
+            cells += 1
+            if master != wanted[label]:
+                fail(f"spare {name} is a {master}, not a {wanted[label]}")
+            if location is None or location[3] not in ("FIXED", "FIRM"):
+                fail(f"spare {name} is not fixed")
+                continue
+            xs.append(location[0])
+            ys.append(location[1])
+            pins = masters.get(master, {}).get("pins", {})
+            for pin, direction in pins.items():
+                net = layout.pin_net.get((name, pin))
+                if direction == "OUTPUT":
+                    if label.startswith("tie_"):
+                        if net != f"{group}_low_{label[4:]}":
+                            fail(f"spare tie {name} drives {net}, not {group}_low_{label[4:]}")
+                    elif net is not None and len(layout.nets.get(net, [])) > 1:
+                        fail(f"spare {name} pin {pin} drives {net}")
+                elif direction == "INPUT":
+                    if label.startswith("sdfh") and pin == "CLK":
+                        continue
+                    kind = "flops" if label.startswith("sdfh") else "gates"
+                    if net != f"{group}_low_{kind}":
+                        fail(f"spare {name} pin {pin} is on {net}, not on {group}_low_{kind}")
+            if label.startswith("sdfh"):
+                x, y = location[0], location[1]
+                expected = "fabric_clk" if x < row_start and y < band[0] else "core_clk"
+                clock = clock_of(layout, masters, name)
+                if clock != expected:
+                    fail(f"spare flop {name} is clocked from {clock}, not from the {expected} tree")
+        if xs:
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    worst = 0.0
+    far = 0
+    for name, (master, location) in layout.components.items():
+        if location is None or name.startswith(SPARE_PREFIX) or NO_LOGIC.match(master):
+            continue
+        if master in (SRAM_BANK, SRAM_BUFFER):
+            continue
+        x, y = location[0], location[1]
+        distance = min(math.hypot(max(llx - x, 0, x - urx), max(lly - y, 0, y - ury)) for llx, lly, urx, ury in boxes)
+        worst = max(worst, distance)
+        if distance > SPARE_REACH:
+            far += 1
+            if far <= 5:
+                fail(f"cell {name} at ({x:.1f}, {y:.1f}) has no spare group within {SPARE_REACH} um ({distance:.1f})")
+    if far > 5:
+        fail(f"{far} cells have no spare group within {SPARE_REACH} um")
+    print(f"spares: {len(groups)} groups, {cells} cells, farthest logic cell {worst:.1f} um from a group")
+    return groups
+
+
 def check_scan(layout, masters, netlist_path):
     off_chain = synchronizer_flops(netlist_path, layout, masters)
-    scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, _) in layout.components.items()
+                  if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain_flops = {name for name, (master, _) in layout.components.items() if re.match(r"^DFF", master)}
     for name in sorted(off_chain & scan_flops)[:5]:
         fail(f"synchronizer flop {name} is a scan flop")
@@ -482,6 +621,8 @@ def check_scan(layout, masters, netlist_path):
         fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     for name in off_chain & set(chained):
         fail(f"synchronizer flop {name} is on chain {chained[name]}")
+    for name in sorted(name for name in chained if name.startswith(SPARE_PREFIX))[:5]:
+        fail(f"spare flop {name} is on chain {chained[name]}")
 
 
 def check_layers(layout, settings):
@@ -508,6 +649,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--pins", required=True, help="integration notes with the pin table of the level")
+    parser.add_argument("--level", required=True, help="level whose pin table applies")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -522,8 +665,10 @@ def main():
     if any(abs(a - b) > 1e-3 for a, b in zip(placed.core(), floorplan.core())):
         fail("the placed core differs from the floorplan's")
     banks = check_macros(placed, masters, settings, core)
+    check_pins(placed, read_pin_table(arguments.pins, arguments.level))
     if isinstance(banks, dict) and len(banks) == 2:
-        check_pins(placed, settings, core, banks)
+        band = (max(box[3] for _, box in banks[1].values()), min(box[1] for _, box in banks[0].values()))
+        check_spares(placed, masters, settings, band)
     check_scan(placed, masters, arguments.netlist)
     check_layers(placed, settings)
 

@@ -20,11 +20,43 @@ def turn_macro(text):
 
 
 def move_pin(text):
-    pattern = re.compile(r"(- link_tvalid \+ NET link_tvalid .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+)", re.S)
+    pattern = re.compile(r"(- link_tvalid \+ NET link_tvalid .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+)", re.S)
     match = pattern.search(text)
     if not match:
         raise SystemExit("no link_tvalid pin in the placed DEF")
     return text[:match.start(2)] + "20000 0" + text[match.end(3):], "pin link_tvalid"
+
+
+def swap_pins(text):
+    places = {}
+    for bit in (0, 1):
+        pattern = re.compile(r"(- link_tdata\[%d\] \+ NET link_tdata\[%d\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)( \) \w+)" % (bit, bit), re.S)
+        match = pattern.search(text)
+        if not match:
+            raise SystemExit(f"no link_tdata[{bit}] pin in the placed DEF")
+        places[bit] = match
+    first, second = sorted(places.values(), key=lambda match: match.start(2))
+    swapped = (text[:first.start(2)] + second.group(2) + text[first.end(2):second.start(2)] + first.group(2)
+               + text[second.end(2):])
+    return swapped, "pin link_tdata[0]"
+
+
+def move_spare(text):
+    pattern = re.compile(r"(- spare_r\d+c\d+_nand2x1_0 \S+ \+ )FIXED \( (-?\d+) (-?\d+) \)")
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit("no fixed spare NAND2 in the placed DEF")
+    moved = f"{match.group(1)}PLACED ( {int(match.group(2)) + 540} {match.group(3)} )"
+    return text[:match.start()] + moved + text[match.end():], "is not fixed"
+
+
+def untie_spare(text):
+    pattern = re.compile(r"\( (spare_r\d+c\d+_invx2_0) A \)")
+    match = pattern.search(text[text.index("\nNETS "):])
+    if not match:
+        raise SystemExit("no tied spare inverter in the placed DEF")
+    start = text.index("\nNETS ") + match.start()
+    return text[:start] + text[start + len(match.group(0)):], f"spare {match.group(1)} pin A is on None"
 
 
 def break_chain(text):
@@ -38,7 +70,8 @@ def break_chain(text):
 
 def run(arguments, placed):
     command = [sys.executable, CHECK, "--floorplan", arguments.floorplan, "--placed", placed,
-               "--netlist", arguments.netlist, "--settings", arguments.settings]
+               "--netlist", arguments.netlist, "--settings", arguments.settings,
+               "--pins", arguments.pins, "--level", arguments.level]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -49,6 +82,8 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--level", required=True)
     parser.add_argument("--work", required=True, help="folder for the faulty copies")
     arguments = parser.parse_args()
 
@@ -65,7 +100,7 @@ def main():
         failed += 1
         print(f"FAIL: the placed design fails the check\n{output}")
 
-    for fault in (turn_macro, move_pin, break_chain):
+    for fault in (turn_macro, move_pin, swap_pins, move_spare, untie_spare, break_chain):
         faulty, expected = fault(text)
         path = os.path.join(arguments.work, f"{fault.__name__}.def")
         with open(path, "w") as handle:

@@ -105,9 +105,17 @@ $(VERIFY)/models/empty.v:
 VERIFY_CHAINS := $(VERIFY)/scan/chains.txt
 VERIFY_SCAN_TB := tb/scan/nunki_scan_tb.sv
 
-$(VERIFY_CHAINS): $(VERIFY_NETLIST) tb/scan/netlist.py
+# the spare flops are on no chain by design, so the chains are traced in a copy without the spares;
+# the floorplan check holds every other scan flop to a chain and every spare off them
+VERIFY_CHAIN_NETLIST := $(VERIFY)/scan/placed_without_spares.v
+
+$(VERIFY_CHAIN_NETLIST): $(VERIFY_NETLIST) scripts/strip_spares.py
 	@mkdir -p $(dir $@)
-	$(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY_NETLIST) --log $(BUILD)/place/place.log \
+	$(PYTHON) scripts/strip_spares.py --netlist $(VERIFY_NETLIST) --output $@
+
+$(VERIFY_CHAINS): $(VERIFY_CHAIN_NETLIST) tb/scan/netlist.py
+	@mkdir -p $(dir $@)
+	$(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY_CHAIN_NETLIST) --log $(BUILD)/place/place.log \
 	  --report $(BUILD)/scan/scan.rpt --table $@ --order $(VERIFY)/scan/order.txt
 
 # $(1) is the netlist, $(2) the log

@@ -15,7 +15,7 @@ VIEWS_LIBERTY := $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib
 VIEWS_NETLIST := $(VIEWS_DIR)/$(TOP).v
 VIEWS_POWER_NETLIST := $(VIEWS_DIR)/$(TOP)_pwr.v
 VIEWS_SPEF := $(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_DIR)/$(TOP)_TT.spef $(VIEWS_DIR)/$(TOP)_FF.spef
-VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEWS_SDC := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEWS_ALL := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
 VIEWS_SCRIPTS = $(FLOW_COMMON)
 
@@ -46,12 +46,22 @@ $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) &: $(VIEWS_DIR)/database.sha flow/views_
 $(VIEWS_SPEF) &: $(VIEWS_DIR)/database.sha flow/views_spef.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
 	$(VIEWS_ENV) $(call run_layout,flow/views_spef.tcl,$(VIEWS_LOGS)/spef.log)
 
-# one SDC a mode, from the block's own constraints and the routed clock tree
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_SS.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
-	VIEWS_MODE=$* $(VIEWS_ENV) $(call run_layout,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$*.log,$<)
+# one SDC a mode and corner, each in a session of its own, from the block's own constraints and the
+# routed clock tree; $(1) is the mode, $(2) the corner
+# on the parasitics of the sign-off run, so that each picks the reference registers that sign-off picked
+define views_sdc
+VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC_SPEF=$(VIEWS_SIGNOFF_SPEF)/$(2).spef $(VIEWS_ENV) \
+  $(call run_layout,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$(1)_$(2).log,constraints/$(1).sdc)
+endef
 
-# one timing model a corner, each in a session of its own, in the functional mode
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef flow/views_liberty.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: constraints/func.sdc $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
+	$(call views_sdc,func,$*)
+
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: constraints/shift.sdc $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
+	$(call views_sdc,shift,$*)
+
+# one timing model a corner, each in a session of its own, in the functional mode at that corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_func_%.sdc $(VIEWS_DIR)/$(TOP)_%.spef flow/views_liberty.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
 	VIEWS_CORNER=$* $(VIEWS_ENV) $(call run_layout,flow/views_liberty.tcl,$(VIEWS_LOGS)/liberty_$*.log,$<)
 
 # read-back checks, each of which fails on a difference
@@ -80,10 +90,10 @@ endef
 define views_check_block
 @mkdir -p $(2)/sta
 CHECK_SIDE=block CHECK_CORNER=$(1) WORK=$(2) CHECK_NETLIST=$(VIEWS_NETLIST) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc $(LAYOUT) scripts/views_check_liberty.tcl > $(2)/block.log 2>&1 || \
+  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func_$(1).sdc $(LAYOUT) scripts/views_check_liberty.tcl > $(2)/block.log 2>&1 || \
   { tail -20 $(2)/block.log; exit 1; }
 CHECK_SIDE=block CHECK_CORNER=$(1) WORK=$(2)/sta CHECK_NETLIST=$(VIEWS_NETLIST) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_OPENROAD) scripts/views_check_liberty.tcl > $(2)/sta/block.log 2>&1 || \
+  CHECK_SDC=$(VIEWS_DIR)/$(TOP)_func_$(1).sdc $(VIEWS_OPENROAD) scripts/views_check_liberty.tcl > $(2)/sta/block.log 2>&1 || \
   { tail -20 $(2)/sta/block.log; exit 1; }
 endef
 
@@ -101,13 +111,13 @@ $(VIEWS_CHECK)/netlist.rpt: $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) scripts/view
 	@mkdir -p $(dir $@)
 	$(call views_check_netlist,$<,$@) || { tail -20 $(@:.rpt=.log); exit 1; }
 
-# sdc_MODE_CORNER.rpt
-$(VIEWS_CHECK)/sdc_%.rpt: $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_NETLIST) scripts/views_check_sdc.tcl
+# sdc_MODE_CORNER.rpt, each on the constraints written for its mode and corner
+$(VIEWS_CHECK)/sdc_%.rpt: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_SPEF) $(VIEWS_NETLIST) scripts/views_check_sdc.tcl
 	@mkdir -p $(dir $@)
-	$(call views_check_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_DIR)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc,$@) || \
+	$(call views_check_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$@) || \
 	  { tail -20 $(@:.rpt=.log); exit 1; }
 
-$(VIEWS_CHECK)/liberty_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_SPEF) $(VIEWS_NETLIST) scripts/views_check_liberty.tcl
+$(VIEWS_CHECK)/liberty_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_func_%.sdc $(VIEWS_SPEF) $(VIEWS_NETLIST) scripts/views_check_liberty.tcl
 	$(call views_check_block,$*,$(VIEWS_CHECK)/liberty_$*)
 	$(call views_check_model,$*,$<,$(VIEWS_CHECK)/liberty_$*,$@) || { tail -20 $(@:.rpt=.log); exit 1; }
 
@@ -142,9 +152,9 @@ test-views-check: $(VIEWS_REPORTS) test-views-equivalence
 	$(PYTHON) tb/scan/netlist.py flip --netlist $(VIEWS_NETLIST) --port ahb_hresp --output $(VIEWS_FAULTY)/flipped.v
 	if $(call views_check_netlist,$(VIEWS_FAULTY)/flipped.v,$(VIEWS_FAULTY)/netlist.rpt); then echo "the netlist check passed a changed gate"; exit 1; fi
 	grep '^FAIL' $(VIEWS_FAULTY)/netlist.rpt
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_FAULTY)/func.sdc
-	! grep -q -- '-reference_pin \[' $(VIEWS_FAULTY)/func.sdc
-	if $(call views_check_sdc,func,SS,$(VIEWS_FAULTY)/func.sdc,$(VIEWS_FAULTY)/sdc_func_SS.rpt); then \
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(TOP)_func_SS.sdc > $(VIEWS_FAULTY)/func_SS.sdc
+	! grep -q -- '-reference_pin \[' $(VIEWS_FAULTY)/func_SS.sdc
+	if $(call views_check_sdc,func,SS,$(VIEWS_FAULTY)/func_SS.sdc,$(VIEWS_FAULTY)/sdc_func_SS.rpt); then \
 	  echo "the SDC check passed constraints without reference pins"; exit 1; fi
 	cat $(VIEWS_FAULTY)/sdc_func_SS.rpt
 	grep -q 'FAIL' $(VIEWS_FAULTY)/sdc_func_SS.rpt

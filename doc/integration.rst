@@ -54,7 +54,8 @@ factorization unit above them against the array and the assembler below
 them. The factorization unit also takes the northeast corner, where its
 reciprocal is placed. The southwest corner holds the clock entry, the register
 block, the crossings, the reset synchronizers and the scan pins. The
-northwest corner holds no logic. The placement fences the loader, the
+northwest corner holds no unit of its own, only hold buffers, spare cells and
+some cells that the placer spreads there from the band. The placement fences the loader, the
 assembler, the factorization unit, and the register block with the crossings
 to these places (specification, section Floorplan, power grid and clock
 tree).
@@ -599,6 +600,21 @@ it is high. Capture is timed at the same 10 ns with ``scan_en`` free. Capture
 at 900 MHz is not a signed-off mode. In functional operation the top holds
 ``test_mode`` and ``scan_en`` at 0.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, 44 groups of 16 cells
+in ``nunki_clv`` and 48 in ``nunki_clv_m4`` on a regular grid, so that every
+logic cell has a group within 25 um (specification, section Spare cells).
+Each group has two inverters, two buffers, two NAND2, two NOR2, an AOI22,
+an OAI22, an XOR2, an AO22, two scan flops and two tie-low cells. Their
+inputs are tied low and their outputs are open, so they add leakage and no
+function, and the equivalence checks and the views treat them as unused
+cells. The spare flops are on the ``core_clk`` tree, or on the
+``fabric_clk`` tree in the southwest corner, and on no scan chain. An ECO
+inside the block that uses them moves no pin and no blockage of the LEF
+abstract, though its timing views are written again.
+
 Streams and bus plan
 --------------------
 
@@ -684,18 +700,24 @@ no stage of the flow.
      - the flow's own extraction of the routed block, written once for each
        corner, because the kit has one set of extraction rules
    * - constraints
-     - ``nunki_clv_func.sdc``, ``nunki_clv_shift.sdc``
-     - one file for each mode with the clocks, case analysis, exceptions and
-       port budgets above. It sources no other file.
+     - ``nunki_clv_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` and
+       the corners SS, TT and FF
+     - one file for each mode at each corner with the clocks, case analysis,
+       exceptions and port budgets above. It sources no other file, and
+       serves its own corner only.
 
 The block's constraints count each port budget from the clock arrival at the
 register nearest the mean arrival, which the timer picks at each corner. A
 single number cannot stand for that arrival, because the mean falls by about
 110 ps from SS to FF (section Clocks). Each written SDC therefore names one
-register clock pin for each clock in ``-reference_pin``. It is the pin nearest
-the mean at SS, TT and FF together, so a port budget moves by that pin's
-distance from each corner's mean. The header of the file names the pin and
-gives its early and late arrival and the mean at each corner.
+register clock pin for each clock in ``-reference_pin``, the pin nearest the
+mean at its own corner. It is written with that corner alone and on the
+parasitics that sign-off extracted there, so that it picks the register that
+sign-off picked. An earlier writer took one pin for all three corners on the
+flow's own extraction, and read the derivative's hold at TT 2.0 ps off the
+report. The header of the file names the pin and gives its early and late
+arrival and the mean at that corner. The timing model of a corner is written
+from that corner's functional file.
 ``set_driving_cell`` names no library, so that it binds at every corner. The
 exceptions are those of the block's constraints, where comments give their
 reasons.

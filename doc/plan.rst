@@ -587,7 +587,10 @@ above the field, block and output buffers, the assembler below the field and
 block buffers, and the output stream at the east edge. The factorization unit
 also takes the northeast corner. The southwest corner holds the clock entry,
 the register block, the crossings, the reset synchronizers and the scan pins.
-The northwest corner holds no logic. It mirrors the southwest corner,
+No unit is placed in the northwest corner. It holds the hold buffers of
+bank 0's column 0, two spare groups, and in ``nunki_clv_m4`` about 200 cells
+that the placer spreads there from the west end of the band. It mirrors the
+southwest corner,
 because both rows start at one x so that column e of both banks lines up, and
 it is the pin channel of bank 0's column 0, whose 139 signal pins face west
 into it. Moving bank 0's row into it would put each column's two macros 36 um
@@ -613,10 +616,105 @@ The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh that
 carries power only. M5 straps cross the macros' M4 power pins. The block's
 supply pins are its M9 straps. Signals stay on M1 to M7.
 
+Every signal pin has a fixed place in a fixed order, set from the data flow
+by the floorplan (integration notes, section Pins): the link stream on the
+west edge at the loader's rows, the inverse stream on the east edge at the
+output stream's rows, and the AHB port, clocks, resets and test pins on the
+south edge under the register block.
+
 ``core_clk`` enters at the southwest corner. The tree uses LVT buffers and
 gates, with the SRAM clock pins on the register tree, a trunk toward the
 band, and a gated branch for each unit. ``fabric_clk`` has a small tree in the
 southwest corner.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only changes. They are placed in
+groups at the points of a regular grid, fixed before global placement so that
+the logic places around them, and kept from every later optimization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nunki_clv``
+     - ``nunki_clv_m4``
+   * - grid pitch, x by y
+     - 24.570 x 20.390 um
+     - 25.164 x 21.470 um
+   * - groups
+     - 44
+     - 48
+   * - cells
+     - 704, 1.0% of the 68,262 synthesized cells
+     - 768, 1.0% of the 76,558 synthesized cells
+   * - cell area
+     - 90.5 um2
+     - 98.7 um2
+   * - farthest logic cell from a group, placed
+     - 23.7 um
+     - 23.9 um
+
+The grid has 11 columns across the core and 4 rows across the band between
+the banks, and its rows continue above and below the band at the same pitch.
+A point on a macro, its halo or a channel without rows gets no group. This
+leaves groups in the band and in all four corners, and none beside the
+buffer macros, where the rows are too short to hold cells. With that pitch no
+logic cell stands more than 25 um from a group, so an ECO's new wires stay
+short. The floorplan check measures this on the placed design.
+
+Each group holds 16 cells, placed at the legal sites nearest its grid point
+and within 6 um of it. All are RVT, the flavour of most of the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Reason
+   * - ``INVx2``
+     - 2
+     - a polarity change, or the select inverter of a multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a delay for a hold fix, or drive for a longer net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function, since each is complete
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - an AND-OR term, such as a new enable term or a priority select
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``AO22x1``
+     - 1
+     - a 2-to-1 multiplexer with one of the inverters, because the kit has
+       no multiplexer cell
+   * - ``SDFHx1``
+     - 2
+     - a new register stage, such as a pipeline station or a status flag;
+       the design's own register kind, so an ECO needs no new scan style
+   * - ``TIELOx1``
+     - 2
+     - one holds every gate input low, the other every flop input
+
+Every input is tied low through the group's tie cells, and every output is
+left open. A spare flop's data, scan input and scan enable are tied, so it is
+on no scan chain, and its clock pin is on the tree of its region:
+``fabric_clk`` in the southwest corner beside the register block, and
+``core_clk`` everywhere else. An ECO therefore needs no clock change. The
+spare gates and tie cells and their nets are marked dont_touch. A spare flop
+cannot be, because the clock tree builder refuses a dont_touch sink, so its
+fixed place alone keeps it. The spare check compares every spare of the final
+layout with the placed one, master and place, and checks its connections
+again.
+
+Instances are named ``spare_rROWcCOLUMN_CELL_INDEX`` (``spare_r3c5_nand2x1_1``),
+with rows counted from the south and columns from the west. The tie cells are
+``spare_rROWcCOLUMN_tie_gates`` and ``_tie_flops``, and they drive the nets
+``spare_rROWcCOLUMN_low_gates`` and ``_low_flops``.
 
 Bus plan
 --------
@@ -849,11 +947,15 @@ requirements' rules for a frozen design. The one change since is the define
 that selects ``NUM_MULT`` for the derivative (commit e14a4bb), which leaves
 ``nunki_clv``'s synthesized netlist byte-identical.
 
-The outline is frozen with it. The floorplan script derives it from the
-synthesized cell area and the macro area of each level at 52% starting
-utilization and 1.6:1, and then adds rows until the mirrored north row's pins
-fall on their routing tracks. The derivative's outline was fixed when its
-first floorplan passed the floorplan check.
+The outline is frozen with it. Each level's die stands as a constant in its
+flow settings (``die_size``), and the floorplan script no longer derives it.
+The values were found at each level's first floorplan from the synthesized
+cell area and the macro area, at 52% starting utilization and 1.6:1, with
+rows added until the mirrored north row's pins fell on their routing tracks.
+The floorplan script now stops if those pins miss their tracks, and the
+floorplan check still measures the starting utilization against the frozen
+core. The macros' places depend on the outline alone, so a change of the
+netlist moves neither a macro nor a pin.
 
 .. list-table::
    :header-rows: 1

@@ -13,20 +13,20 @@ nunki_clv,bench_pivot_loop_cycles_row4,14
 nunki_clv,bench_pivot_loop_cycles_row5,9
 nunki_clv,bench_steady_from_ns,22389
 nunki_clv,bench_steady_to_ns,60466
-nunki_clv,cell_area_um2,12387.3
+nunki_clv,cell_area_um2,12433.9
 nunki_clv,core_area_um2,45827
 nunki_clv,die_area_um2,47745.7
 nunki_clv,excepted_endpoints,1444
 nunki_clv,exceptions,15
-nunki_clv,hold_slack_ns,0.008133
+nunki_clv,hold_slack_ns,0.00913
 nunki_clv,max_delays_ns,13.333
 nunki_clv,period_ns,1.111
-nunki_clv,power_mw,63.7332
-nunki_clv,setup_slack_ns,0.044994
+nunki_clv,power_mw,63.9471
+nunki_clv,setup_slack_ns,0.055053
 nunki_clv,site_multiplier_cycles,8568
 nunki_clv,synth_cells,68262
 nunki_clv,timed_endpoints,87480
-nunki_clv,wire_length_um,829560
+nunki_clv,wire_length_um,834674
 nunki_clv_m4,bench_cycles_per_site,2457
 nunki_clv_m4,bench_link_read_cycles,4
 nunki_clv_m4,bench_link_read_cycles_bank0,4
@@ -41,17 +41,17 @@ nunki_clv_m4,bench_pivot_loop_cycles_row4,14
 nunki_clv_m4,bench_pivot_loop_cycles_row5,9
 nunki_clv_m4,bench_steady_from_ns,14137
 nunki_clv_m4,bench_steady_to_ns,35970
-nunki_clv_m4,cell_area_um2,13652
+nunki_clv_m4,cell_area_um2,14063.3
 nunki_clv_m4,core_area_um2,48130.7
 nunki_clv_m4,die_area_um2,50096.3
 nunki_clv_m4,excepted_endpoints,1444
 nunki_clv_m4,exceptions,15
-nunki_clv_m4,hold_slack_ns,0.002269
+nunki_clv_m4,hold_slack_ns,0.013385
 nunki_clv_m4,max_delays_ns,13.333
 nunki_clv_m4,period_ns,1.111
-nunki_clv_m4,power_mw,71.9595
-nunki_clv_m4,setup_slack_ns,0.045233
+nunki_clv_m4,power_mw,72.7588
+nunki_clv_m4,setup_slack_ns,0.036362
 nunki_clv_m4,site_multiplier_cycles,9828
 nunki_clv_m4,synth_cells,76558
 nunki_clv_m4,timed_endpoints,94400
-nunki_clv_m4,wire_length_um,891459
+nunki_clv_m4,wire_length_um,900775

@@ -31,7 +31,8 @@ UNITS = [
     ("u_cdc", ("u_cdc",), (255, 187, 120)),
     ("u_ctrl", ("u_ctrl",), (120, 60, 20)),
     ("reset sync", ("u_cdc.u_core_reset_sync", "u_cdc.u_fabric_reset_sync"), (0, 0, 0)),
-    ("top level", (), (255, 0, 255)),
+    ("spare cells", ("spare_",), (255, 0, 255)),
+    ("top level", (), (140, 86, 75)),
 ]
 UNIT_ORDER = {key: index for index, (key, _, _) in enumerate(UNITS)}
 UNIT_COLOUR = {key: colour for key, _, colour in UNITS}
@@ -85,7 +86,7 @@ def unescape(name):
 
 def unit_of(name):
     for prefix, key in PREFIXES:
-        if name.startswith(prefix) and (len(name) == len(prefix) or name[len(prefix)] in "./["):
+        if name.startswith(prefix) and (prefix.endswith("_") or len(name) == len(prefix) or name[len(prefix)] in "./["):
             return key
     return None
 

@@ -10,8 +10,11 @@ pins in the southwest corner, where both clocks, both resets and the scan
 pins also enter. The computation and the behaviour at the ports are given in
 the specification and in the interface document.
 
-Every measured figure below comes from sign-off run 008, which gave SIGNOFF
-PASS on the layout that is released. Figures that rest on the SRAMs'
+Every measured figure below comes from sign-off run 014 of release 1.2, which
+gave SIGNOFF PASS on the layout that is released, unless the text names
+another run. The outline, the macros, the power grid and the supply pins are
+those of release 1.0, while the signal pins, the spare cells and the clock
+tree changed in release 1.2. Figures that rest on the SRAMs'
 typical-only timing views or on their stated power are marked as estimates.
 
 Outline and orientation
@@ -26,7 +29,7 @@ Outline and orientation
    * - outline (die)
      - 274.590 x 173.880 um, lower left corner at (0, 0)
      - specification, section RTL freeze and outline, and the DEF of sign-off
-       run 008
+       run 014
    * - core area
      - 270.270 x 169.560 um, lower left corner at (2.160, 2.160)
      - as above
@@ -36,13 +39,13 @@ Outline and orientation
      - specification, section Floorplan, power grid and clock tree
    * - signal layers
      - M1 to M7, no signal net above M7
-     - routing check of sign-off run 008
+     - routing check of sign-off run 014
    * - supply layers
      - M8 and M9 mesh, supply pins on M9
-     - power grid script, DEF of sign-off run 008
+     - power grid script, DEF of sign-off run 014
    * - orientation of the views
      - R0
-     - DEF of sign-off run 008
+     - DEF of sign-off run 014
 
 The SRAM rows hold the two link banks, bank 0 along the north edge and bank 1
 along the south edge. The logic in the band between them follows the data
@@ -280,7 +283,7 @@ each output no more, or times the ports again with the top's driver and load. A
 long top-level wire therefore starts or ends at a buffer or register beside
 the pin.
 
-Timing closed with the margins below in sign-off run 008, with 5% OCV and
+Timing closed with the margins below in sign-off run 014, with 5% OCV and
 the clocks' uncertainties.
 
 .. list-table::
@@ -291,21 +294,22 @@ the clocks' uncertainties.
      - Mode and corner
      - Path
    * - setup, all paths
-     - +45.0 ps
+     - +55.1 ps
      - func, SS
      - inside the block (in the factorization unit's reciprocal)
    * - hold, all paths
-     - +8.1 ps, estimate
+     - +9.1 ps
      - func and shift, FF
-     - a bank's write data register to its SRAM's data pin
+     - the loader's write address into a bank's address register, at its
+       scan input
    * - output setup
-     - +217.3 ps
+     - +203.3 ps
      - func, SS
-     - register to ``link_tready``
+     - register to ``inv_tvalid``
    * - output hold
-     - +54.7 ps
+     - +51.4 ps
      - func and shift, FF
-     - register to ``inv_tdata[84]``
+     - register to ``inv_tdata[126]``
 
 Supplies
 --------
@@ -338,7 +342,8 @@ straps of its top layer, M9, which run north-south across the whole core.
      - 4.160 to 263.360 um
      - 2.151 to 171.729 um
 
-The geometry is that of the DEF of sign-off run 008. Each VSS strap lies
+The geometry is that of the DEF of sign-off run 014, unchanged since release
+1.0. Each VSS strap lies
 west of a VDD strap, with a gap of one strap width between them. Below the
 M9 straps the block's grid has an M8 mesh of the same width and pitch, M7,
 M6 and M5 straps at 21.6 um, 10.8 um and 5.4 um, M5 straps at 2.16 um over
@@ -362,35 +367,35 @@ given below.
      - Value
      - Conditions and source
    * - static IR drop, VDD
-     - 0.91% (6.35 mV), worst at the output buffer's SRAM at (253.763,
+     - 0.91% (6.34 mV), worst at the output buffer's SRAM at (253.763,
        86.976) um, leaving 1.09% to the top
-     - estimate, sign-off run 008, ideal supply at the 13 VDD straps
+     - estimate, sign-off run 014, ideal supply at the 13 VDD straps
    * - static IR drop, VSS
-     - 0.71% (4.97 mV), worst at the same SRAM at (253.763, 86.592) um,
-       leaving 1.29% to the top
-     - estimate, sign-off run 008, ideal supply at the 13 VSS straps
+     - 0.73% (5.12 mV), worst at a clock buffer at (182.736, 89.640) um,
+       leaving 1.27% to the top
+     - estimate, sign-off run 014, ideal supply at the 13 VSS straps
    * - power, total
-     - 63.7 mW
-     - estimate, sign-off run 008, bench workload in the functional mode at
+     - 63.9 mW
+     - estimate, sign-off run 014, bench workload in the functional mode at
        TT, activity from a simulation without cell delays
    * - power, SRAMs
      - 44.9 mW
      - stated power of 2.0 mW per active 256x64 macro and 1.2 mW per 128x64
        macro, plus the power in their Liberty views
    * - power, sequential cells
-     - 10.4 mW
+     - 10.5 mW
      - as the total
    * - power, clock tree
-     - 4.5 mW
+     - 4.7 mW
      - as the total
    * - power, combinational logic
-     - 4.0 mW
+     - 3.9 mW
      - as the total
 
 Clocks
 ------
 
-``core_clk`` enters at its pin at the east end of the southwest corner group,
+``core_clk`` enters at its pin at the east end of the south-edge pins (x 29.436 um),
 where the accelerator's clock spine ends. The tree starts at a
 ``BUFx24_ASAP7_75t_L`` root and carries the clock on LVT buffers along a trunk
 toward the band between the SRAM rows. Each unit has a clock gate
@@ -408,43 +413,31 @@ tree there for the register block and the fabric half of the crossings.
      - TT
      - FF
    * - ``core_clk``, mean arrival at the registers (reference of the budgets)
-     - 295.5 ps
-     - 224.7 ps
-     - 185.0 ps
-   * - ``core_clk``, earliest and latest register
-     - 288.2, 316.7 ps
-     - 216.4, 237.3 ps
-     - 175.1, 193.6 ps
-   * - ``core_clk``, skew over the registers
-     - 28.5 ps
-     - 20.9 ps
-     - 18.5 ps
+     - 298.7 ps
+     - 227.4 ps
+     - 187.8 ps
    * - ``core_clk``, port registers, furthest from the mean
-     - 14.1 ps
-     - 6.6 ps
-     - 4.3 ps
+     - 19.9 ps
+     - 11.3 ps
+     - 9.7 ps
    * - ``fabric_clk``, mean arrival at the registers
-     - 78.7 ps
-     - 58.4 ps
-     - 47.6 ps
-   * - ``fabric_clk``, skew over the registers
-     - 1.9 ps
-     - 2.1 ps
-     - 2.3 ps
+     - 79.0 ps
+     - 58.2 ps
+     - 47.0 ps
    * - ``fabric_clk``, port registers, furthest from the mean
-     - 1.2 ps
-     - 1.4 ps
-     - 1.5 ps
+     - 0.9 ps
+     - 0.8 ps
+     - 1.0 ps
    * - both clocks, worst slew at a clock pin
      -
-     - 30.9 ps
+     - 30.2 ps
      -
 
-These figures are those of sign-off run 008 in the functional mode, with the
-SRAMs aside. The means, the port-register figures and the slew come from its
-clock check. The earliest and latest registers come from the per-register
-arrivals that the release sign-off wrote for the same routed layout, whose
-means and worst slacks equal those of run 008.
+These figures are those of sign-off run 014 in the functional mode, from its
+clock check, with the SRAMs aside. The earliest and latest register and the
+skew over the registers at each corner, which the notes of release 1.0 gave,
+were not extracted for this release. The sign-off's own skew figure at SS is
+31.2 ps over the registers.
 
 The project's clock report reads the same routed design at SS with the
 extracted parasitics of every clock net. It also includes the SRAM clock pins,
@@ -456,22 +449,22 @@ sign-off's. The sign-off's figures above are the ones to balance against.
    :header-rows: 1
 
    * - Figure, ``core_clk`` at SS
-     - Clock report, run 008
+     - Clock report, run 014's build
      - Limit
    * - skew over all sinks with the SRAMs
-     - 38.2 ps
+     - 47.4 ps
      - 80 ps, the specification's
    * - insertion delay from the corner pin
-     - 321.4 ps
+     - 333.0 ps
      - 350 ps, the specification's
    * - port registers from the mean
-     - 7.6 ps
+     - 7.4 ps
      - 30 ps, the project's (the sign-off allows 5% of the period)
    * - SRAM clock pins, earliest and latest
-     - 295.1, 321.4 ps
+     - 294.6, 333.0 ps
      -
    * - mean arrival at the registers
-     - 291.0 ps
+     - 296.8 ps
      -
 
 The spine treats the ``core_clk`` pin as a sink whose latency is the block's
@@ -582,14 +575,16 @@ the first stage of every synchronizer are kept off the chains.
    * - off the chains
      -
      -
-     - 11 synchronizer flops
+     - 11 synchronizer flops, and the 88 spare flops
      -
 
-The DEF of sign-off run 008 has no scan-chain section. The lengths are those
+The DEF of sign-off run 014 has no scan-chain section. The lengths are those
 that the placement step counted as it stitched the chains, and the number kept
-off the chains is from the scan step, both in the build whose routed DEF is
-that of run 008. The polarities were traced in that build's routed netlist by
-the scan bench's chain tracer, which found the lengths above. In CI the scan
+off the chains is from the scan step, both in the build that run 014 signed
+off. The polarities were traced in that build's placed netlist by the scan
+bench's chain tracer, which found the lengths above, the same as in release
+1.0. In ``nunki_clv_m4`` the eight core chains hold 2,233 or 2,234 flops,
+chains 0, 2, 4 and 6 inverted, and chain 8 holds 314. In CI the scan
 bench traces the chains in the placed netlist, with the polarity of each, and
 shifts a pattern through all nine at once.
 
@@ -781,7 +776,8 @@ must fail.
      - not read back, since it is a byte copy of the file that sign-off read
      -
 
-The read-back of the views of sign-off run 008 passed: the constraints gave
+The read-back of the views of release 1.2 passed at both levels, as did that
+of sign-off run 008 before it, where the constraints gave
 the report's worst slacks to within 1.0 ps in both modes at every corner, the
 models agreed with the layout tool's timing of the block to within 1.1 ps at
 both corners, and both netlists were proved equal to the signed-off one.
@@ -799,8 +795,7 @@ the same RTL with ``NUM_MULT`` = 4, has the same ports, the same module name,
 the same port budgets, supplies and scan chains, and its own outline, layout
 and views (``make views-m4``, under build/nunki_clv_m4/views). A chip uses
 one grade for all eight builders. Everything said above holds for it, except
-the figures below, which come from its sign-off run 010 on the layout that
-its release run signed off.
+the figures below, which come from its release run 015.
 
 .. list-table::
    :header-rows: 1
@@ -820,46 +815,48 @@ its release run signed off.
    * - core, lower left corner at (2.160, 2.160)
      - 270.270 x 169.560 um
      - 276.804 x 173.880 um
-   * - ``link_tdata`` pins, west edge
-     - y 46.188 to 62.412 um
-     - y 119.820 to 132.012 um
-   * - ``link_tvalid``, ``link_tready``
-     - y 65.964, 65.580 um
-     - y 73.740, 73.548 um
-   * - ``inv_tdata`` pins, east edge
-     - y 55.212 to 73.164 um
-     - y 52.620 to 75.468 um
-   * - south-edge pins (AHB, clocks, resets, scan)
-     - x 2.220 to 38.124 um
-     - x 2.316 to 38.124 um
+   * - link stream pins, west edge
+     - y 46.620 to 71.772 um
+     - y 46.620 to 71.772 um
+   * - inverse stream pins, east edge
+     - y 47.724 to 72.684 um
+     - y 48.780 to 73.740 um
+   * - south-edge pins (scan, test, AHB, resets, clocks)
+     - x 6.204 to 29.436 um
+     - x 6.204 to 29.436 um
+   * - spare cells
+     - 44 groups, 704 cells
+     - 48 groups, 768 cells
    * - M9 supply straps, 13 of each rail
      - x 4.160 to 266.560 um, y 2.151 to 171.729 um
      - x 4.160 to 266.560 um, y 2.151 to 176.049 um
    * - setup, worst (func, SS)
-     - +45.0 ps
-     - +45.2 ps, in a multiplier of the array
+     - +55.1 ps
+     - +36.4 ps, in the reciprocal
    * - hold, worst (FF)
-     - +8.1 ps, estimate
-     - +2.3 ps, estimate, a bank's write data into its SRAM
+     - +9.1 ps
+     - +13.4 ps, into a multiplier of the array at its scan input
    * - output setup, output hold
-     - +217.3 ps, +54.7 ps
-     - +227.6 ps, +54.6 ps
+     - +203.3 ps, +51.4 ps
+     - +224.1 ps, +57.1 ps
    * - mean clock arrival at the registers, SS, TT, FF
      - see Clocks
-     - 295.5, 225.3, 186.2 ps
+     - 289.7, 222.0, 183.9 ps
+   * - clock report: skew, insertion, port registers
+     - 47.4, 333.0, 7.4 ps
+     - 60.0, 337.2, 9.5 ps
    * - static IR drop, VDD and VSS
-     - 0.91%, 0.71% (estimates)
+     - 0.91%, 0.73% (estimates)
      - 1.25%, 1.00% (estimates), leaving 0.75% and 1.00% to the top
    * - power on the workload, TT
-     - 63.7 mW (estimate)
-     - 72.0 mW (estimate)
+     - 63.9 mW (estimate)
+     - 72.8 mW (estimate)
 
-The pin placer put the derivative's link data pins at the north end of the
-band, above the loader, so the top must take their positions from the
-derivative's own LEF. Its hold margin at FF is 2.3 ps against 8.1 ps in
-``nunki_clv``, on a path inside the block, so a top that reads the block's
-clock arrivals differently from the block's own sign-off should time the
-derivative flat.
+Both levels have their pins in the same order and, on the west and south
+edges, at the same places. The east row moves with the output buffer by
+1.056 um. Release 1.1 placed the derivative's link data pins at the north end
+of the band; the top must take the positions of release 1.2 from its tables
+or its LEF.
 
 Left to the top level
 ---------------------
@@ -894,7 +891,7 @@ Not checked at the block level
    :header-rows: 1
 
    * - Item
-     - What sign-off run 008 did
+     - What sign-off run 014 did
      - Left to the top
    * - flat timing at the top
      - timed the block alone against the budgets above
@@ -946,7 +943,7 @@ Not checked at the block level
      - each input driven from the domain of the clock that times it (the
        resets may be asynchronous outside the shift mode)
    * - hand-off views
-     - not part of the sign-off. The read-back of run 008's views passed
+     - not part of the sign-off. The read-back of release 1.2's views passed
        (section Hand-off views). It covers no TT and no shift-mode model,
        neither the reset nor the scan ports of the models, and not their
        minimum period and pulse width checks.

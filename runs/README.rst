@@ -139,3 +139,33 @@ with a name stands beside this file.
      - 0 (router and deck, 101 of 504 windows)
      - 12,387
      - 012-release.rst
+   * - 013 fixed outlines, pins, spare cells, hold target; recording sign-offs
+     - 9b3dad5 (both levels)
+     - GDS, ``make signoff-record`` and ``make signoff-record-m4``, SIGNOFF PASS; the project's scripts pass
+     - +55.1 and +36.4
+     - 0
+     - +9.1 and +13.4
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 and 105 of 522 windows)
+     - 12,434 and 14,063
+     - 013-spares-pins-hold.rst
+   * - 014 release 1.2, ``nunki_clv``
+     - 412f2f2 (``nunki_clv``, clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows; four more seeds, record 014)
+     - 12,434
+     - 014-release.rst
+   * - 015 release 1.2, ``nunki_clv_m4``
+     - 412f2f2 (``nunki_clv_m4``, clean clone)
+     - GDS, ``make signoff-m4 RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows; four more seeds, record 014)
+     - 14,063
+     - 014-release.rst

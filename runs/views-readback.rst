@@ -365,3 +365,43 @@ for each corner, was not tried.
      - within 8.9 ps (``inv_tready`` hold at SS)
    * - netlists
      - 593,336 instances as signed off; both netlists proved equal
+
+Release 1.2
+-----------
+
+The hand-off SDC is now written once for each mode and corner, each in a
+session with that corner alone and on the parasitics that sign-off extracted
+there (``flow/views_sdc.tcl``), so that ``at_mean_arrival`` picks the
+register that sign-off picked. The read-back check was not changed. Two
+trials on the derivative's release-1.1 database showed the cause of the
+2.0 ps of run 010. With TT alone but the flow's own extraction, the writer
+read hold at TT 2.2 ps off, because that extraction puts the mean register
+arrival at TT 2.3 ps below sign-off's (223.0 against 225.3 ps). Sign-off's
+own pins written into the file gave the report's figures exactly. On
+sign-off's parasitics the writer read every figure within 0.6 ps, and it
+passed at every corner.
+
+On the release-1.2 builds (the recording runs of record 013, whose layouts
+the release runs 014 and 015 signed off unchanged), ``make views-check`` and
+``make views-check-m4`` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nunki_clv``
+     - ``nunki_clv_m4``
+   * - SDC, 24 figures a level on sign-off's parasitics
+     - within 0.5 ps of the report (func SS setup +55.1, FF hold +9.1)
+     - within 0.6 ps (func SS setup +36.4, FF hold +13.4)
+   * - Liberty, 36 figures at SS and FF against the layout tool's block
+     - within 1.2 ps
+     - within 1.4 ps
+   * - LEF
+     - 375 pins, layers and outline as in the layout
+     - the same
+   * - netlists
+     - both proved equal to the signed-off netlist
+     - the same
+
+The pending row ``views-check-m4`` was removed with commit 412f2f2.

@@ -144,4 +144,7 @@ rest on 20,000 random cycles; the crossings of ``core_rst_n`` in shift mode
 and of ``test_mode`` are listed with a reason and not verified; the SRAM
 paths, power and IR drop are estimates. The release runs use the default
 mutant draw. The derivative's draws of seeds 2 and 3 fail the mutant bar
-(tb/README.rst), and were not part of the release bars.
+(tb/README.rst), and were not part of the release bars. After the release
+commit, signoff/pending lists them and the surviving ``left_ready`` clear as
+three project rows, and a run of the lock and mutant checks on
+``nunki_clv_m4`` read the list without complaint.

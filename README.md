@@ -82,14 +82,15 @@ Closed:
   8 ps on the extracted wires (runs/, record 013).
 - The hand-off SDC is written per mode and corner on sign-off's parasitics,
   and the read-back of both levels' views passes (runs/, read-back of the
-  views). signoff/pending is empty.
+  views). signoff/pending was empty at the release commit.
 - DRC ran with four more seeds at each level beside the default draw (runs/,
   record 014).
 - CI runs both levels in 13 steps and passed from a clean clone of 412f2f2
   with an empty HOME (53 minutes, beside the release run and the DRC draws;
   about 24 minutes alone).
 
-Open:
+Open, each a row of signoff/pending added after the release commit
+(`mutant-m4-left-ready`, `mutants-m4-seed2`, `mutants-m4-seed3`):
 - The derivative's mutant draws of seeds 2 and 3 fail the mutant check's bar
   (25 and 23 of 30 caught, against 26). Four survivors over the three draws
   are reachable and are listed misses: the `left_ready` clear of the default

@@ -85,9 +85,9 @@ Closed:
   views). signoff/pending was empty at the release commit.
 - DRC ran with four more seeds at each level beside the default draw (runs/,
   record 014).
-- CI runs both levels in 13 steps and passed from a clean clone of 412f2f2
-  with an empty HOME (53 minutes, beside the release run and the DRC draws;
-  about 24 minutes alone).
+- CI runs both levels in 13 steps and passed from a clean clone with an
+  empty HOME: of 412f2f2 in 53 minutes beside the release run and the DRC
+  draws, and of a2dee4d alone in 18 minutes.
 
 Open, each a row of signoff/pending added after the release commit
 (`mutant-m4-left-ready`, `mutants-m4-seed2`, `mutants-m4-seed3`):

@@ -105,7 +105,7 @@ live on a periodic lattice of the case's extents, and each site collects its
      - 6.0
      - 0.25
      - hand-made, see below
-     - -104.9 to 652.8
+     - -1.245e34 to 1.964e34 (site 1: -104.9 to 18.06)
    * - ``stall8``
      - 10
      - 5x2x1x1
@@ -113,16 +113,83 @@ live on a periodic lattice of the case's extents, and each site collects its
      - 4.0
      - disorder 0.2 or 10
      - 3.42 to 4.49
+   * - ``corner``
+     - 3
+     - 3x1x1x1
+     - 0.9
+     - -0.18266959
+     - disorder 0.3 or 1, then hand-made, see below
+     - -2.341e4 to 1.912 (sites 1 and 2: NaN and infinite)
+   * - ``tie``
+     - 1
+     - 1x1x1x1
+     - 1.0
+     - 0.23711742 (``3E72CEE9``)
+     - identity
+     - 0.2371
+   * - ``large``
+     - 1
+     - 1x1x1x1
+     - 7.788e33 (``77C00000``)
+     - 2.077e34 (``78800000``)
+     - disorder 0.3 or 1
+     - 1.653e34 to 2.426e34
+   * - ``overflow``
+     - 4
+     - 4x1x1x1
+     - 1.0
+     - 3.0e38
+     - hand-made, see below
+     - NaN
+   * - ``cancel``
+     - 3
+     - 3x1x1x1
+     - 1.0
+     - 4.0
+     - hand-made, see below
+     - 3.97 to 4.01
 
-In ``ident`` every F is zero, so each block is dg I and each inverse is
-recip(dg) I. ``edge`` is built link by link rather than from a lattice. Its
-first site has links with off-diagonal entries near 1e-19, whose products fall
-below 2^-126 and are flushed, links with subnormal entries, signed permutation
-and phase matrices that cancel exactly, and SU(3) matrices whose off-diagonal
-exponents are lowered by 60. Its second site has strongly disordered links.
+In ``ident`` and ``tie`` every F is zero, so each block is dg I and each
+inverse is recip(dg) I. The diagonal term of ``tie`` is chosen so that y2 of
+its reciprocal lies exactly half way between two binary32 results and the
+product y1 e2 less than 2^-9 of a unit of y2 below the next step, so the
+rounding depends on the last bits of that product. Its reciprocal, 4.217, is
+above 2, so the factorization multiplies zero entries by a value that would
+give a normal product if a zero operand were not recognized. ``large`` scales
+a random site's coefficient and diagonal term by about 2^112, so that every
+product of the assembler takes an operand of biased exponent 239 and the
+blocks and inverses stay finite. ``edge`` is built link by
+link rather than from a lattice. Its first site has links with off-diagonal
+entries near 1e-19, whose products fall below 2^-126 and are flushed, links
+with subnormal entries, signed permutation and phase matrices that cancel
+exactly, and SU(3) matrices whose off-diagonal exponents are lowered by 60.
+The real part of entry (0, 1) of its first link is 1.5 x 2^112
+(``77C00000``), so that the engine's sums take operands of biased exponent
+239 and the pivots of that site reach about 1e34, with no product or sum
+overflowing. Its second site has strongly disordered links.
 With c = 6 and dg = 0.25 both sites have pivots of both signs. The self-test
 checks that ``edge`` still contains flushed products and sums, subnormal
 inputs, exact cancellations and negative pivots.
+
+``corner`` takes site 0 of a random lattice, with dg a few hundred units in the
+last place from a value that makes a leading minor of block 1 singular. Its
+second site is the same site with link 16, which only leaf L1 of plane (x, y)
+uses, replaced by a matrix with entries of 3e38 and -3e38 off the diagonal,
+so that F_0 holds infinities off the diagonal. Its third site has identity
+links but for link 16, diag(2e38 i, 1, 1), so that only S_00 - S_00^H
+overflows and the trace makes the diagonal of F_0 NaN and minus infinity.
+Each site of ``overflow`` has identity links but for link 0 (W1 of the same
+leaf) and link 16, chosen so that one term of entry (0, 1) of W1 W2 has a
+product that overflows and a second product of the other sign above 2^104,
+in the real part or the imaginary part, and as the first or the second
+product. Its inverse words are NaN. An adder that took the infinite product
+for a finite one would give finite words instead, because dg = 3e38 keeps the
+factorization from overflowing. ``cancel`` has identity links but for link 0,
+whose rows are (1, 1, 0), and the W2 links of leaf L1 of planes (x, y), (x, z)
+and (x, t), whose rows 0 and 1 hold 1 + i and -(1 - 2^-a) - (1 - 2^-b) i, so
+that every entry of those products W1 W2 is a sum of two terms that cancels
+to a = 1 + s mod 24 bits in its real part and b = 24 - s mod 24 bits in its
+imaginary part, for slot s = 9 site + 3 plane + column.
 
 Agreement with double precision
 -------------------------------
@@ -160,9 +227,9 @@ It checks fmul and fadd against numpy float32 on 40,000 normal operand pairs,
 recip within one unit in the last place on 20,000 values, the reciprocal
 algorithm over all 2^23 significands (bounds of y2, no error of one unit or
 more, at least 94% exactly rounded), special values, the exact recip(dg)
-diagonal of ``ident``, every case against the model, the committed files
-against a fresh generator run, the gauge covariance of the float64 field
-strength on a random lattice (which holds only if the neighbourhood order and
-the leaves close their loops), the model's F against float64, and the
-coverage of ``edge``. One test corrupts an expected beat and requires both the
+diagonal of ``ident`` and ``tie``, the half-way y2 of ``tie``, every case
+against the model, the committed files against a fresh generator run, the
+gauge covariance of the float64 field strength on a random lattice (which
+holds only if the neighbourhood order and the leaves close their loops), the
+model's F against float64, and the coverage of ``edge``. One test corrupts an expected beat and requires both the
 beat comparison and ``check_double.py`` to report it.

@@ -425,6 +425,10 @@ def edge_links(rng):
             words += link
         else:
             words += link_words(random_su3(rng, 0.1))
+
+    # 1.5 x 2^112 in the real part of entry (0, 1) of link 0, so that the engine's sums take operands of biased
+    # exponent 239 and the pivots of the site reach about 1e34
+    words[1] = (words[1] & ~0xFFFFFFFF) | 0x77C00000
     sites.append(words)
 
     # strong disorder, large coefficient, pivots of both signs
@@ -436,7 +440,8 @@ def edge_links(rng):
 
 
 def corner_links(rng, disorders):
-    """Site 0 of a random lattice, and the same site with one link that overflows a field strength."""
+    """Site 0 of a random lattice, the same site with one link that overflows a field strength, and identity links
+    with one link that overflows only the diagonal of F."""
     words = lattice_links(rng, (1, 1, 1, 1), disorders)[0]
 
     # link 16, U_y(x + x), is used only as W2 of leaf L1 of plane (x, y); its large antisymmetric entries make
@@ -448,7 +453,68 @@ def corner_links(rng, disorders):
     link = neighbour(1, 0, 2)
     overflow = list(words)
     overflow[9 * link:9 * link + 9] = link_words(huge)
-    return [words, overflow]
+
+    # the same link as diag(2e38 i, 1, 1) among identity links: S_00 - S_00^H overflows, every other entry of the
+    # leaf sums stays exact, and the trace makes F_0 NaN and minus infinity on its diagonal alone
+    diagonal = [0j] * 9
+    diagonal[0] = 2.0e38j
+    diagonal[4] = 1
+    diagonal[8] = 1
+    diagonal_overflow = identity_links(1)[0]
+    diagonal_overflow[9 * link:9 * link + 9] = link_words(diagonal)
+    return [words, overflow, diagonal_overflow]
+
+
+def overflow_links():
+    """Identity links but for W1 and W2 of leaf L1 of plane (x, y): entry (0, 1) of W1 W2 has one product that
+    overflows beside a product of the other sign above 2^104, in the real or imaginary part and first or second."""
+    patterns = [
+        (complex(2e19, -1e13), complex(1e19, 2e19)),
+        (complex(1e13, 2e19), complex(2e19, -1e19)),
+        (complex(2e19, -1e13), complex(2e19, -1e19)),
+        (complex(1e13, 2e19), complex(-1e19, -2e19)),
+    ]
+    sites = []
+    for x, y in patterns:
+        words = identity_links(1)[0]
+        first = [0j] * 9
+        first[0] = x
+        first[4] = 1
+        first[8] = 1
+        second = [0j] * 9
+        second[0] = 1
+        second[1] = y
+        second[4] = 1
+        second[8] = 1
+        words[0:9] = link_words(first)
+        link = neighbour(1, 0, 2)
+        words[9 * link:9 * link + 9] = link_words(second)
+        sites.append(words)
+    return sites
+
+
+def cancel_links():
+    """Identity links but for W1 and W2 of leaf L1 of planes (x, y), (x, z) and (x, t): every entry of W1 W2 is
+    t0 + t1 with t0 = 1 and t1 = -(1 - 2^-k), so that over the three sites the sums of both parts cancel to every
+    depth k from 1 to 24."""
+    first = [1, 1, 0, 1, 1, 0, 1, 1, 0]
+    sites = []
+    for site in range(3):
+        words = identity_links(1)[0]
+        words[0:9] = link_words(first)
+        for plane, direction in enumerate((1, 2, 3)):
+            second = [0j] * 9
+            second[8] = 1
+            for column in range(3):
+                slot = 9 * site + 3 * plane + column
+                real_depth = 1 + slot % 24
+                imaginary_depth = 24 - slot % 24
+                second[column] = complex(1, 1)
+                second[3 + column] = complex(-(1 - 2.0 ** -real_depth), -(1 - 2.0 ** -imaginary_depth))
+            link = neighbour(direction, 0, 2)
+            words[9 * link:9 * link + 9] = link_words(second)
+        sites.append(words)
+    return sites
 
 
 SITE_CASES = [
@@ -460,7 +526,14 @@ SITE_CASES = [
     ("stall8", (5, 2, 1, 1), 1.0, 4.0, "lattice", [0.2, 10.0]),
     # dg lies a few hundred ulps from a value that makes a leading minor of block 1 singular, so that sums in its
     # factorization and inversion lose 17, 18 and 23 leading bits
-    ("corner", (2, 1, 1, 1), 0.9, -0.18266959488391876, "corner", [0.3, 1.0]),
+    ("corner", (3, 1, 1, 1), 0.9, -0.18266959488391876, "corner", [0.3, 1.0]),
+    # recip(dg) rounds a tie of y2 whose product y1 e2 lies just below the next step, so that the low bits of the
+    # last Newton-Raphson product decide its last bit; dg below 0.5 makes the factorization multiply zeros by r > 2
+    ("tie", (1, 1, 1, 1), 1.0, word_float(0x3E72CEE9), "identity", None),
+    # c and dg near 2^112 and 2^114, so that every product of the assembler takes an operand of biased exponent 239
+    ("large", (1, 1, 1, 1), word_float(0x77C00000), word_float(0x78800000), "lattice", [0.3, 1.0]),
+    ("overflow", (4, 1, 1, 1), 1.0, 3.0e38, "overflow", None),
+    ("cancel", (3, 1, 1, 1), 1.0, 4.0, "cancel", None),
 ]
 
 
@@ -473,6 +546,10 @@ def write_site_case(directory, name, extents, coeff, diag, kind, disorders, seed
         links = identity_links(sites)
     elif kind == "corner":
         links = corner_links(rng, disorders)
+    elif kind == "overflow":
+        links = overflow_links()
+    elif kind == "cancel":
+        links = cancel_links()
     else:
         links = edge_links(rng)
     coeff_word = float_word(coeff)

@@ -108,19 +108,26 @@ def test_specials():
 
 
 def test_identity_case():
-    config = read_hex(os.path.join(CASES, "ident_config.hex"))
-    diagonal = recip(config[1])
-    beats = read_hex(os.path.join(CASES, "ident_expect.hex"))
-    words = nunki_model.unpack_beats(beats)
-    assert len(words) == 42 * config[3]
-    for site in range(config[3]):
-        for chirality in (0, 1):
-            for index, (i, j) in enumerate(nunki_model.UPPER):
-                value = words[42 * site + 21 * chirality + index]
-                if i == j:
-                    assert value == diagonal, hex(value)
-                else:
-                    assert value & 0x7FFFFFFF7FFFFFFF == 0, hex(value)
+    for name in ("ident", "tie"):
+        config = read_hex(os.path.join(CASES, f"{name}_config.hex"))
+        diagonal = recip(config[1])
+        beats = read_hex(os.path.join(CASES, f"{name}_expect.hex"))
+        words = nunki_model.unpack_beats(beats)
+        assert len(words) == 42 * config[3]
+        for site in range(config[3]):
+            for chirality in (0, 1):
+                for index, (i, j) in enumerate(nunki_model.UPPER):
+                    value = words[42 * site + 21 * chirality + index]
+                    if i == j:
+                        assert value == diagonal, (name, hex(value))
+                    else:
+                        assert value & 0x7FFFFFFF7FFFFFFF == 0, (name, hex(value))
+
+
+def test_tie_case():
+    config = read_hex(os.path.join(CASES, "tie_config.hex"))
+    y2 = fp32.recip_significand(config[1] & 0x7FFFFF)
+    assert y2 & 63 == 32, hex(y2)
 
 
 def test_cases_match_model():

@@ -36,13 +36,19 @@ module nunki_clv_tb;
   localparam logic [31:0] ERROR_BUSY = 32'h4;
 
   localparam int PIVOT_LAST_ROW = 9;
+
+  // the specification's site time: 5,000 cycles at two multipliers, 2,500 at four, and at most 10,200 cycles a site
+  // times multipliers at any count
   localparam int SITE_CYCLE_LIMIT = 5000;
+  localparam int SITE_CYCLE_LIMIT_M4 = 2500;
+  localparam int SITE_MULTIPLIER_CYCLE_LIMIT = 10200;
 
   // clocks and resets
   logic core_clk;
   logic fabric_clk;
   logic core_rst_n;
   logic fabric_rst_n;
+  logic test_mode;
 
   initial begin
     core_clk = 1'b0;
@@ -130,7 +136,7 @@ module nunki_clv_tb;
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(9'd0),
     .scan_out(scan_out)
@@ -177,6 +183,7 @@ module nunki_clv_tb;
   initial begin
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    test_mode = 1'b0;
     core_cycle = 0;
     core_reset_edges = 0;
     fabric_reset_edges = 0;
@@ -608,6 +615,10 @@ module nunki_clv_tb;
 
   // runs
 
+  function automatic int unsigned site_cycle_limit(input int unsigned multipliers);
+    return multipliers == 4 ? SITE_CYCLE_LIMIT_M4 : SITE_CYCLE_LIMIT;
+  endfunction
+
   task automatic run_workload();
     longint unsigned first_end;
     longint unsigned last_end;
@@ -633,9 +644,12 @@ module nunki_clv_tb;
     $display("FIGURE steady_from_ns %0d", int'(sink.site_end_time[3]));
     $display("FIGURE steady_to_ns %0d", int'(sink.site_end_time[case_sites - 1]));
     check_monitors(1'b1, "workload");
-    if (cycles_per_site > SITE_CYCLE_LIMIT)
-      fail($sformatf("workload: %0d cycles a site, above the specification's limit of %0d", cycles_per_site,
-                     SITE_CYCLE_LIMIT));
+    if (cycles_per_site > site_cycle_limit(num_mult))
+      fail($sformatf("workload: %0d cycles a site, above the specification's limit of %0d at %0d multipliers",
+                     cycles_per_site, site_cycle_limit(num_mult), num_mult));
+    if (cycles_per_site * num_mult > SITE_MULTIPLIER_CYCLE_LIMIT)
+      fail($sformatf("workload: %0d cycles a site at %0d multipliers, above the specification's %0d multiplier-cycles",
+                     cycles_per_site, num_mult, SITE_MULTIPLIER_CYCLE_LIMIT));
   endtask
 
   task automatic run_stalls();
@@ -942,6 +956,26 @@ module nunki_clv_tb;
     run_job(1, case_extents, "fabric_reset, job after the resets");
   endtask
 
+  // in test mode both resets bypass their synchronizers, so the block is out of reset once both pins are high again,
+  // and test_mode falls without a reset
+  task automatic test_mode_reset();
+    wait_fabric(10);
+    test_mode = 1'b1;
+    wait_fabric(10);
+    core_reset_pin_low();
+    fabric_reset_pin_low();
+    #20.0;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    wait_fabric(40);
+    reg_expect(REG_STATUS, 32'd0, "both_reset: STATUS after both resets in test mode");
+    reg_expect(REG_COEFF, 32'd0, "both_reset: COEFF after both resets in test mode");
+    reg_expect(REG_SITES_DONE, 32'd0, "both_reset: SITES_DONE after both resets in test mode");
+    wait_fabric(10);
+    test_mode = 1'b0;
+    wait_fabric(10);
+  endtask
+
   task automatic run_both_reset();
     logic [31:0] data;
     logic [31:0] status;
@@ -976,6 +1010,10 @@ module nunki_clv_tb;
     configure(case_extents);
     start_until_taken("both_reset");
     finish_job(1, 32'd0, "both_reset, job after the reset");
+
+    test_mode_reset();
+    load_case("s5");
+    run_job(1, line_extents(1), "both_reset, job after test mode");
   endtask
 
   // a reset of either domain at each cycle of the start crossing's handshake, each followed by a job that must work
@@ -1178,6 +1216,14 @@ module nunki_clv_tb;
     run_job(case_sites, case_extents, "edge, edge");
     load_case("corner");
     run_job(case_sites, case_extents, "edge, corner");
+    load_case("tie");
+    run_job(case_sites, case_extents, "edge, tie");
+    load_case("large");
+    run_job(case_sites, case_extents, "edge, large");
+    load_case("overflow");
+    run_job(case_sites, case_extents, "edge, overflow");
+    load_case("cancel");
+    run_job(case_sites, case_extents, "edge, cancel");
   endtask
 
   // run selection
@@ -1207,7 +1253,7 @@ module nunki_clv_tb;
       "cdc_reset": watchdog_ns = 800000.0;
       "backpressure": watchdog_ns = 600000.0;
       "framing": watchdog_ns = 80000.0;
-      "edge": watchdog_ns = 80000.0;
+      "edge": watchdog_ns = 150000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

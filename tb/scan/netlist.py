@@ -7,6 +7,7 @@ OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 INSTANCE = re.compile(r"^ (\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 CHAIN_LINE = re.compile(r"^scan chain (\d+) on (\w+): (\d+) flops$", re.M)
+SPARE_PREFIX = "spare_"
 
 # gates that a mutant may take in place of the driver: same pins, other function
 OPPOSITE = {
@@ -45,10 +46,12 @@ class Netlist:
     def pins(self, name):
         return self.cells[name][1]
 
-    def source(self, net):
+    def source(self, net, passed=None):
         # back over buffers and inverters: the net, its driver and the inversions passed
         inversions = 0
         while True:
+            if passed is not None:
+                passed.append(net)
             name = self.driver.get(net)
             if name is None:
                 return net, None, inversions
@@ -72,17 +75,31 @@ class Netlist:
             net = self.pins(name)["CLK"]
 
     def scan_flops(self):
-        return [name for name, (cell, pins) in self.cells.items() if cell.startswith("SDFH")]
+        return [name for name, (cell, pins) in self.cells.items()
+                if cell.startswith("SDFH") and not name.startswith(SPARE_PREFIX)]
+
+    def spare_flops(self):
+        return [name for name, (cell, pins) in self.cells.items()
+                if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX)]
 
     def body(self, name):
         start, end = self.spans[name]
         return self.edits.get(name, self.text[start:end])
 
     def replace_pin(self, name, pin, net):
-        body, count = re.subn(r"\." + pin + r"\([^()]*\)", "." + pin + "(" + net + ")", self.body(name))
+        body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda match: f".{pin}({net})", self.body(name))
         if count != 1:
             sys.exit(f"no pin {pin} on {name}")
         self.edits[name] = body
+
+    def add_pin(self, name, pin, net):
+        if re.search(r"\." + pin + r"\(", self.body(name)):
+            sys.exit(f"{name} already has a pin {pin}")
+        self.edits[name] = self.body(name)[:-2] + f",\n    .{pin}({net}));"
+
+    def declare(self, name, net):
+        # a new wire goes in front of the first of the instances that use it
+        self.edits[name] = f" wire {net};\n" + self.body(name)
 
     def replace_cell(self, name, cell):
         self.edits[name] = self.body(name).replace(self.kind(name), cell, 1)
@@ -101,26 +118,36 @@ class Netlist:
 
 
 def trace(netlist, chain):
-    # from scan_out back to scan_in; each flop and inverter on the way counts once
+    # from scan_out back to scan_in; each flop and inverter on the way counts once. A spare flop met on
+    # the way is traced through, so that the rest of the chain still counts, and a broken chain keeps
+    # what was traced up to the break.
     flops = []
+    spares = []
+    nets = []
     inversions = 0
+    error = None
     net = f"scan_out[{chain}]"
     while True:
-        net, name, passed = netlist.source(net)
+        net, name, passed = netlist.source(net, nets)
         inversions += passed
         if name is None:
             if net != f"scan_in[{chain}]":
-                raise ValueError(f"chain {chain} ends at {net}, not at scan_in[{chain}]")
+                error = f"chain {chain} ends at {net}, not at scan_in[{chain}]"
             break
         if not netlist.kind(name).startswith("SDFH"):
-            raise ValueError(f"chain {chain} passes {netlist.kind(name)} {name}")
-        if name in flops:
-            raise ValueError(f"chain {chain} loops at {name}")
-        flops.append(name)
+            error = f"chain {chain} passes {netlist.kind(name)} {name}"
+            break
+        if name in flops or name in spares:
+            error = f"chain {chain} loops at {name}"
+            break
+        if name.startswith(SPARE_PREFIX):
+            spares.append(name)
+        else:
+            flops.append(name)
         inversions += 1
         net = netlist.pins(name)["SI"]
     flops.reverse()
-    return flops, inversions
+    return flops, spares, nets, inversions, error
 
 
 def command_chains(arguments):
@@ -130,28 +157,41 @@ def command_chains(arguments):
     if sorted(planned) != list(range(arguments.count)):
         sys.exit(f"the stitching log names chains {sorted(planned)}, not 0 to {arguments.count - 1}")
     failures = []
-    seen = set()
+    seen = {}
+    chain_nets = {}
     table = []
     order = []
     for chain in range(arguments.count):
         clock, length = planned[chain]
-        try:
-            flops, inversions = trace(netlist, chain)
-        except ValueError as error:
-            failures.append(str(error))
+        flops, spares, nets, inversions, error = trace(netlist, chain)
+        for name in spares:
+            failures.append(f"chain {chain} passes spare flop {name}")
+        for net in nets:
+            chain_nets.setdefault(net, chain)
+        for name in flops:
+            if name in seen:
+                failures.append(f"{name} is on chains {seen[name]} and {chain}")
+            seen[name] = chain
+        if error:
+            failures.append(error)
             continue
-        if len(flops) != length:
-            failures.append(f"chain {chain}: {len(flops)} flops traced, {length} stitched")
+        if len(flops) + len(spares) != length:
+            failures.append(f"chain {chain}: {len(flops) + len(spares)} flops traced, {length} stitched")
         for name in flops:
             root = netlist.clock_root(netlist.pins(name)["CLK"])
             if root != clock:
                 failures.append(f"chain {chain}: {name} is clocked by {root}, not {clock}")
             if netlist.source(netlist.pins(name)["SE"])[0] != "scan_en":
                 failures.append(f"chain {chain}: SE of {name} does not come from scan_en")
-        seen.update(flops)
         table.append(f"{chain} {clock} {len(flops)} {inversions % 2}")
         order.extend(f"{chain} {index} {name}" for index, name in enumerate(flops))
-    missed = set(netlist.scan_flops()) - seen
+    spare_flops = netlist.spare_flops()
+    for name in spare_flops:
+        for pin in ("SI", "QN"):
+            net = netlist.pins(name).get(pin)
+            if net in chain_nets:
+                failures.append(f"spare flop {name} pin {pin} is on {net} of chain {chain_nets[net]}")
+    missed = set(netlist.scan_flops()) - set(seen)
     if missed:
         failures.append(f"{len(missed)} scan flops on no chain, such as {sorted(missed)[0]}")
     swapped = re.search(r"^swapped (\d+)$", open(arguments.report).read(), re.M)
@@ -166,7 +206,7 @@ def command_chains(arguments):
         output.write("\n".join(table) + "\n")
     with open(arguments.order, "w") as output:
         output.write("\n".join(order) + "\n")
-    print(f"CHAINS PASS {len(seen)} flops on {arguments.count} chains")
+    print(f"CHAINS PASS {len(seen)} flops on {arguments.count} chains, {len(spare_flops)} spare flops on none")
 
 
 def read_order(path):
@@ -200,6 +240,53 @@ def command_cut(arguments):
     netlist.replace_pin(flop, "SI", netlist.pins(tie)["L"])
     netlist.write(arguments.output)
     print(f"tied SI of {flop} low")
+
+
+def chain_flop(arguments):
+    chains = read_order(arguments.order)
+    if arguments.chain not in chains or not 0 <= arguments.index < len(chains[arguments.chain]) - 1:
+        sys.exit(f"no flop {arguments.index} with a successor on chain {arguments.chain}")
+    return chains[arguments.chain][arguments.index], chains[arguments.chain][arguments.index + 1]
+
+
+def spare_flop(netlist):
+    spares = netlist.spare_flops()
+    if not spares:
+        sys.exit("the netlist has no spare flops")
+    return spares[0]
+
+
+def command_stitch(arguments):
+    # a spare flop goes into a chain in front of one of its flops
+    netlist = Netlist(arguments.netlist)
+    flop, _ = chain_flop(arguments)
+    spare = spare_flop(netlist)
+    net = f"{spare}_stitched"
+    netlist.replace_pin(spare, "SI", netlist.pins(flop)["SI"])
+    netlist.add_pin(spare, "QN", net)
+    netlist.replace_pin(flop, "SI", net)
+    netlist.declare(min(spare, flop, key=lambda name: netlist.spans[name][0]), net)
+    netlist.write(arguments.output)
+    print(f"stitched {spare} in front of {flop}")
+
+
+def command_tap(arguments):
+    # the scan input of a spare flop joins the scan input net of a chain flop
+    netlist = Netlist(arguments.netlist)
+    flop, _ = chain_flop(arguments)
+    spare = spare_flop(netlist)
+    netlist.replace_pin(spare, "SI", netlist.pins(flop)["SI"])
+    netlist.write(arguments.output)
+    print(f"put SI of {spare} on {netlist.pins(flop)['SI']}, the scan input of {flop}")
+
+
+def command_bypass(arguments):
+    # the next flop takes the scan input of a chain flop, which leaves that flop off the chain
+    netlist = Netlist(arguments.netlist)
+    flop, successor = chain_flop(arguments)
+    netlist.replace_pin(successor, "SI", netlist.pins(flop)["SI"])
+    netlist.write(arguments.output)
+    print(f"bypassed {flop}: {successor} takes its scan input")
 
 
 def command_flip(arguments):
@@ -248,6 +335,15 @@ def main():
     cut.add_argument("--index", type=int, default=100)
     cut.add_argument("--output", required=True)
     cut.set_defaults(run=command_cut)
+
+    for name, run in (("stitch", command_stitch), ("tap", command_tap), ("bypass", command_bypass)):
+        fault = commands.add_parser(name)
+        fault.add_argument("--netlist", required=True)
+        fault.add_argument("--order", required=True)
+        fault.add_argument("--chain", type=int, default=0)
+        fault.add_argument("--index", type=int, default=100)
+        fault.add_argument("--output", required=True)
+        fault.set_defaults(run=run)
 
     flip = commands.add_parser("flip")
     flip.add_argument("--netlist", required=True)

@@ -3,7 +3,10 @@
 
 VERIFY := $(BUILD)/verify
 VERIFY_THREADS := 4
-VERIFY_NETLIST := $(VERIFY)/netlist/placed.v
+VERIFY_NETLIST ?= $(VERIFY)/netlist/placed.v
+VERIFY_PLACE_LOG ?= $(BUILD)/place/place.log
+VERIFY_SCAN_REPORT ?= $(BUILD)/scan/scan.rpt
+VERIFY_STAGES ?= $(BUILD)/synth/stages
 VERIFY_LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
 VERIFY_LIBRARIES := $(foreach vt,R L SL,\
 	$(VERIFY_LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -20,19 +23,24 @@ VERIFY_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 VERIFY_SIM := poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --seed 1
 VERIFY_NETLIST_SCRIPT := $(PYTHON) tb/scan/netlist.py
 
-.PHONY: equivalence eqcheck test-eqcheck scan-sim test-scan-sim reset-sim test-reset-sim verify test-verify
+.PHONY: equivalence eqcheck test-eqcheck scan-sim test-scan-sim test-scan-trace reset-sim test-reset-sim verify test-verify
 
 verify: eqcheck scan-sim reset-sim
 
 # the tool-neutral name that the rest of the project calls
 equivalence: eqcheck
-test-verify: test-eqcheck test-scan-sim test-reset-sim
+test-verify: test-eqcheck test-scan-sim test-scan-trace test-reset-sim
 
-# placed netlist
+# placed netlist; a level with a metal-only change writes its final netlist with the change instead
+ifndef ECO_BASE
 $(VERIFY_NETLIST): $(BUILD)/place/placed.odb flow/netlist.tcl
 	@mkdir -p $(dir $@)
 	BUILD_DIR=$(BUILD) NETLIST_FILE=$@ $(LAYOUT) flow/netlist.tcl > $(VERIFY)/netlist/netlist.log 2>&1 || \
 	  { tail -20 $(VERIFY)/netlist/netlist.log; exit 1; }
+else
+$(VERIFY_NETLIST): $(BUILD)/final/$(TOP).def
+	@test -f $@ || { echo "no netlist $@ after the change"; exit 1; }
+endif
 
 # equivalence: the reference without scan_out, the netlist without it too, and the stages of synthesis.
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
@@ -45,8 +53,8 @@ gatesyn ref --top $(TOP) -G NUM_MULT=$(NUM_MULT) $(addprefix --lib ,$(VERIFY_LIB
   { tail -20 $(1)/ref.log; exit 1; }
 perl -0pe 's/,\s*scan_out\);/);/; s/^ output \[8:0\] scan_out;/ wire [8:0] scan_out;/m' $(2) > $(1)/in/net.v
 grep -q '^ wire \[8:0\] scan_out;' $(1)/in/net.v || { echo "scan_out is still a port of $(1)/in/net.v"; exit 1; }
-[ -f $(BUILD)/synth/stages/hints.lec ] || { echo "no stages of synthesis in $(BUILD)/synth/stages"; exit 1; }
-cp -r $(BUILD)/synth/stages $(1)/in/stages
+[ -f $(VERIFY_STAGES)/hints.lec ] || { echo "no stages of synthesis in $(VERIFY_STAGES)"; exit 1; }
+cp -r $(VERIFY_STAGES) $(1)/in/stages
 @{ echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -105,18 +113,12 @@ $(VERIFY)/models/empty.v:
 VERIFY_CHAINS := $(VERIFY)/scan/chains.txt
 VERIFY_SCAN_TB := tb/scan/nunki_scan_tb.sv
 
-# the spare flops are on no chain by design, so the chains are traced in a copy without the spares;
-# the floorplan check holds every other scan flop to a chain and every spare off them
-VERIFY_CHAIN_NETLIST := $(VERIFY)/scan/placed_without_spares.v
-
-$(VERIFY_CHAIN_NETLIST): $(VERIFY_NETLIST) scripts/strip_spares.py
+# the spare flops (spare_*) are on no chain by design: the trace skips them and fails where one is
+# stitched in, and every other scan flop has to be on exactly one chain
+$(VERIFY_CHAINS): $(VERIFY_NETLIST) tb/scan/netlist.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/strip_spares.py --netlist $(VERIFY_NETLIST) --output $@
-
-$(VERIFY_CHAINS): $(VERIFY_CHAIN_NETLIST) tb/scan/netlist.py
-	@mkdir -p $(dir $@)
-	$(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY_CHAIN_NETLIST) --log $(BUILD)/place/place.log \
-	  --report $(BUILD)/scan/scan.rpt --table $@ --order $(VERIFY)/scan/order.txt
+	$(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY_NETLIST) --log $(VERIFY_PLACE_LOG) \
+	  --report $(VERIFY_SCAN_REPORT) --table $@ --order $(VERIFY)/scan/order.txt
 
 # $(1) is the netlist, $(2) the log
 define run_scan_sim
@@ -149,6 +151,28 @@ test-scan-sim: $(VERIFY_CHAINS) $(VERIFY_MODELS) $(VERIFY_SCAN_TB)
 	  fi; \
 	done
 	@echo "test-scan-sim PASS: the check fails on both faulty netlists"
+
+# the trace on three faulty copies: a spare flop stitched into chain 0 in front of its flop 100, the
+# scan input of a spare flop on the scan input net of that flop, and flop 100 of chain 8 bypassed
+# $(1) is the fault, $(2) the chain, $(3) the failure that the trace has to print
+define scan_trace_fault
+$(VERIFY_NETLIST_SCRIPT) $(1) --netlist $(VERIFY_NETLIST) --order $(VERIFY)/scan/order.txt --chain $(2) --index 100 \
+  --output $(VERIFY)/scan/trace_$(1).v
+if $(VERIFY_NETLIST_SCRIPT) chains --netlist $(VERIFY)/scan/trace_$(1).v --log $(VERIFY_PLACE_LOG) \
+  --report $(VERIFY_SCAN_REPORT) --table $(VERIFY)/scan/trace_$(1).txt --order $(VERIFY)/scan/trace_$(1)_order.txt \
+  > $(VERIFY)/scan/trace_$(1).log 2>&1; then echo "test-scan-trace FAIL: the trace passed the $(1) netlist"; exit 1; fi
+@cat $(VERIFY)/scan/trace_$(1).log
+@grep -q '^CHAINS FAIL $(3)' $(VERIFY)/scan/trace_$(1).log || \
+  { echo "test-scan-trace FAIL: no '$(3)' in $(VERIFY)/scan/trace_$(1).log"; exit 1; }
+endef
+
+test-scan-trace: $(VERIFY_CHAINS)
+	$(call scan_trace_fault,stitch,0,chain 0 passes spare flop spare_)
+	$(call scan_trace_fault,tap,0,spare flop spare_[^ ]* pin SI is on .* of chain 0$$)
+	$(call scan_trace_fault,bypass,8,1 scan flops on no chain)
+	@! grep -q 'spare flop' $(VERIFY)/scan/trace_bypass.log || \
+	  { echo "test-scan-trace FAIL: the bypassed netlist is reported for a spare"; exit 1; }
+	@echo "test-scan-trace PASS: the trace fails on all three faulty netlists"
 
 # reset: both resets low for the minimum length from an unknown state, on the RTL and on the placed netlist
 VERIFY_RESET_TB := tb/reset/nunki_reset_tb.sv

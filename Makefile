@@ -6,6 +6,18 @@ ifeq ($(LEVEL),nunki_clv)
 NUM_MULT := 2
 BUILD ?= build
 LEVEL_SETTINGS :=
+else ifeq ($(LEVEL),nunki_clv_m4_eco)
+NUM_MULT := 4
+BUILD ?= build/nunki_clv_m4_eco
+LEVEL_SETTINGS := flow/nunki_clv_m4.tcl
+ECO_BASE := build/nunki_clv_m4
+SPARES_USED = $(BUILD)/frame/spares_used.txt
+SPARES_START = $(BUILD)/base/$(TOP).def
+VERIFY_NETLIST = $(BUILD)/verify/netlist/final.v
+VERIFY_PLACE_LOG = $(ECO_BASE)/place/place.log
+VERIFY_SCAN_REPORT = $(ECO_BASE)/scan/scan.rpt
+# the changed netlist descends from the base level's synthesis, whose stages guide the equivalence
+VERIFY_STAGES = $(ECO_BASE)/synth/stages
 else ifeq ($(LEVEL),nunki_clv_m4)
 NUM_MULT := 4
 BUILD ?= build/nunki_clv_m4
@@ -15,10 +27,11 @@ $(error no level $(LEVEL))
 endif
 SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS)))
 SIGNOFF_OUT := build/signoff/$(LEVEL)
-PICTURE_SUFFIX := $(if $(LEVEL_SETTINGS),_m4)
+PICTURE_SUFFIX := $(if $(ECO_BASE),_m4_eco,$(if $(LEVEL_SETTINGS),_m4))
 export LEVEL_SETTINGS
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/platform.tcl
-RTL ?= rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(if $(ECO_BASE),$(addprefix $(BUILD)/,$(RTL_SOURCES)),$(RTL_SOURCES))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 KEEP_MODULES := nunki_sync nunki_reset_sync nunki_clock_gate
@@ -37,7 +50,7 @@ include views.mk
 .PHONY: ci all synth floorplan pdn scan place check test-check ci-flow early check-floorplan test-check-floorplan image clean-flow
 .PHONY: cts route eco final gds clock-report clock-report-cts test-clock-report check-utilization test-check-utilization
 .PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
-.PHONY: unit-map unit-sizes signoff-record check-spares test-check-spares
+.PHONY: unit-map unit-sizes signoff-record check-spares test-check-spares eco-patches frame-image
 .DELETE_ON_ERROR:
 
 all: place
@@ -209,8 +222,72 @@ FINAL_INPUTS := $(BUILD)/eco/eco.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
 	$(call hash_inputs,$@,$(FINAL_INPUTS))
 
+ifndef ECO_BASE
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/final.tcl,$(BUILD)/final/final.log)
+else
+# The FRAME change in metal alone, on the derivative's final DEF of release 1.2, which the base
+# level's unchanged scripts rebuild and whose digest the change checks before it starts. The RTL
+# and the testbench of this level are copies with the patches of eco/ applied.
+ECO_PATCHES := eco/nunki_regs.patch eco/nunki_clv_tb.patch
+ECO_BASE_DEF := $(ECO_BASE)/final/$(TOP).def
+ECO_DIGEST := runs/nunki_clv_m4_release_1.2.sha256
+FRAME := $(BUILD)/frame
+
+$(BUILD)/patched/inputs.sha: FORCE
+	$(call hash_inputs,$@,$(ECO_PATCHES) $(RTL_SOURCES) $(sort $(shell find tb -type f)))
+
+$(RTL) &: $(BUILD)/patched/inputs.sha
+	rm -rf $(BUILD)/rtl $(BUILD)/tb
+	cp -r rtl tb $(BUILD)/
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < eco/nunki_regs.patch
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < eco/nunki_clv_tb.patch
+	touch $(RTL)
+
+eco-patches: $(RTL)
+
+$(ECO_BASE_DEF): FORCE
+	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 final
+
+$(BUILD)/base/$(TOP).def: $(ECO_BASE_DEF) $(ECO_DIGEST)
+	@mkdir -p $(dir $@)
+	@[ "$$(sha256sum < $(ECO_BASE_DEF) | cut -c1-64)" = "$$(cut -c1-64 $(ECO_DIGEST))" ] || \
+	  { echo "FAIL $(ECO_BASE_DEF) is not the final DEF of release 1.2 ($(ECO_DIGEST))"; exit 1; }
+	cp $(ECO_BASE_DEF) $@
+	@echo "$(ECO_BASE_DEF) is release 1.2's final DEF ($(ECO_DIGEST))"
+
+FRAME_INPUTS := $(BUILD)/base/$(TOP).def flow/frame_eco.tcl flow/frame_route.tcl flow/frame_final.tcl \
+  flow/frame_timing.tcl scripts/frame_wires.py $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+FRAME_ENV = FRAME_DIR=$(FRAME) BASE_DEF=$(BUILD)/base/$(TOP).def SHIFT_SDC_FILE=$(SHIFT_SDC)
+FRAME_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(FRAME)/inputs.sha: $(BUILD)/base/$(TOP).def FORCE
+	$(call hash_inputs,$@,$(FRAME_INPUTS))
+
+# connections by query, trimmed and new wiring, the splice into the base DEF, then the netlist,
+# parasitics and the timing of the changed paths before and after
+$(FINAL_DEF): $(FRAME)/inputs.sha
+	@mkdir -p $(BUILD)/final $(BUILD)/eco
+	$(FRAME_ENV) $(call run_layout,flow/frame_eco.tcl,$(FRAME)/eco.log)
+	$(PYTHON) scripts/frame_wires.py prune --def $(FRAME)/connected.def --output $(FRAME)/pruned.def \
+	  --report $(FRAME)/prune.rpt --anew $(FRAME)/routed_anew.txt --changes $(FRAME)/changes.txt --lef $(FRAME_LEF)
+	$(FRAME_ENV) $(call run_layout,flow/frame_route.tcl,$(FRAME)/route.log)
+	$(PYTHON) scripts/frame_wires.py splice --base $(BUILD)/base/$(TOP).def --connected $(FRAME)/connected.def \
+	  --routed $(FRAME)/routed.def --output $(FRAME)/spliced.def --changes $(FRAME)/changes.txt --lef $(FRAME_LEF)
+	cp $(FRAME)/spliced.def $@
+	$(FRAME_ENV) $(call run_layout,flow/frame_final.tcl,$(FRAME)/final.log)
+	$(FRAME_ENV) TIMING_DEF=$(BUILD)/base/$(TOP).def TIMING_SPEF=$(ECO_BASE)/final/$(TOP).spef \
+	  TIMING_REPORT=$(FRAME)/timing_before.rpt TIMING_AFTER=0 $(call run_layout,flow/frame_timing.tcl,$(FRAME)/timing_before.log)
+	$(FRAME_ENV) TIMING_DEF=$@ TIMING_SPEF=$(BUILD)/final/$(TOP).spef \
+	  TIMING_REPORT=$(FRAME)/timing_after.rpt TIMING_AFTER=1 $(call run_layout,flow/frame_timing.tcl,$(FRAME)/timing_after.log)
+
+# the southwest corner of the changed layout with the wiring of the changed nets alone
+doc/layout_frame_eco.png: $(FINAL_DEF) flow/frame_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_AREA="8 8 30 42" FRAME_DIR=$(FRAME) \
+	  openroad -exit flow/frame_image.tcl > $(FRAME)/image.log 2>&1 || { tail -20 $(FRAME)/image.log; exit 1; }
+
+frame-image: doc/layout_frame_eco.png
+endif
 
 final: $(FINAL_DEF)
 
@@ -268,21 +345,76 @@ test-check-busplan: $(FINAL_DEF)
 	grep -q "^FAIL link read, bank 0: .* of the north-south wire on the plan's layers \['M3'\]" $(BUILD)/final/busplan_faulty.rpt
 	@echo "the bus plan check fails on a plan with three stations and M3 alone on the link read, as it must"
 
-# the spare cells of the final layout against their placed masters and places
-check-spares: $(FINAL_DEF)
-	$(PYTHON) scripts/check_spares.py --placed $(BUILD)/place/placed.def --final $(FINAL_DEF) --settings $(SETTINGS)
+# the spare cells of the final layout against their placed masters, places and clocks. A level with a
+# metal-only change names the spares that it connected in SPARES_USED, and may give the layout that the
+# spares are held to in SPARES_START.
+check-spares: $(FINAL_DEF) $(SPARES_USED)
+	$(PYTHON) scripts/check_spares.py --placed $(or $(SPARES_START),$(BUILD)/place/placed.def) --final $(FINAL_DEF) \
+	  --settings $(SETTINGS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# the same check on a copy of the final layout in which one spare inverter became a buffer
-test-check-spares: $(FINAL_DEF)
+# the same check on a copy of the final layout in which one spare inverter became a buffer, then the
+# case of a used spare; with a list of used spares, that list without its first spare must fail too
+test-check-spares: $(FINAL_DEF) test-check-spares-used
 	sed -E '0,/^( *- spare_r[0-9]+c[0-9]+_invx2_0 )INVx2_/s//\1BUFx2_/' $(FINAL_DEF) > $(BUILD)/final/spares_faulty.def
 	! cmp -s $(FINAL_DEF) $(BUILD)/final/spares_faulty.def
-	if $(PYTHON) scripts/check_spares.py --placed $(BUILD)/place/placed.def --final $(BUILD)/final/spares_faulty.def \
-	  --settings $(SETTINGS) > $(BUILD)/final/spares_faulty.log; then echo "the spare check passed a resized spare"; exit 1; fi
+	if $(PYTHON) scripts/check_spares.py --placed $(or $(SPARES_START),$(BUILD)/place/placed.def) \
+	  --final $(BUILD)/final/spares_faulty.def --settings $(SETTINGS) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  > $(BUILD)/final/spares_faulty.log; then echo "the spare check passed a resized spare"; exit 1; fi
 	grep -q "^FAIL spare spare_r[0-9]*c[0-9]*_invx2_0 was INVx2_ASAP7_75t_R" $(BUILD)/final/spares_faulty.log
 	@echo "the spare check fails on a resized spare, as it must"
+ifneq ($(SPARES_USED),)
+	first=$$(awk '$$1 !~ /^#/ && NF {print $$1; exit}' $(SPARES_USED)); \
+	[ -n "$$first" ] || { echo "$(SPARES_USED) lists no spare"; exit 1; }; \
+	awk -v first=$$first '$$1 != first' $(SPARES_USED) > $(BUILD)/final/spares_used_short.txt; \
+	if $(PYTHON) scripts/check_spares.py --placed $(or $(SPARES_START),$(BUILD)/place/placed.def) --final $(FINAL_DEF) \
+	  --settings $(SETTINGS) --used $(BUILD)/final/spares_used_short.txt > $(BUILD)/final/spares_used_short.log; then \
+	  echo "the spare check passed with $$first left off the list"; exit 1; fi; \
+	grep "^FAIL spare $$first has new connections but is not on the list of used spares" $(BUILD)/final/spares_used_short.log
+	@echo "the spare check fails with the first used spare left off the list, as it must"
+endif
 
+# a copy of the final layout in which the spare inverter of the northeast group is connected as a metal-only
+# change would do it: its input leaves the tie net for the output net of a u_regs flop, and its output drives
+# a new net that takes over the first load of that net. The check must fail while the list of used spares
+# leaves the inverter out, and pass once it is listed.
+.PHONY: test-check-spares-used
+test-check-spares-used: SPARES_WORK ?= $(BUILD)/final
+test-check-spares-used: $(FINAL_DEF) $(SPARES_USED)
+	@mkdir -p $(SPARES_WORK)
+	perl -0777 -p -e 's/^(    - spare_r7c10_low_gates [^;]*?)\( spare_r7c10_invx2_0 A \)\s*/$$1/m or die "spare_r7c10_invx2_0 A is not tied\n";' \
+	  -e 's/^(    - \S+ )\( (\S+) (\S+) \)(?=[^;+]*\( u_regs\.\S+ QN \))/$$load = "( $$2 $$3 )"; "$$1( spare_r7c10_invx2_0 A )"/me' \
+	  -e '  or die "no output net of a u_regs flop\n";' \
+	  -e 's/^END NETS/    - spare_r7c10_invx2_0_eco ( spare_r7c10_invx2_0 Y ) $$load + USE SIGNAL ;\nEND NETS/m;' \
+	  -e 's/^NETS (\d+) ;/"NETS " . ($$1 + 1) . " ;"/me;' $(FINAL_DEF) > $(SPARES_WORK)/spares_used.def
+	grep -q '^    - spare_r7c10_invx2_0_eco ( spare_r7c10_invx2_0 Y ) ( ' $(SPARES_WORK)/spares_used.def
+	$(if $(SPARES_USED),cp $(SPARES_USED),echo '# no spares used' >) $(SPARES_WORK)/spares_used_omitted.txt
+	! grep -q '^spare_r7c10_invx2_0\b' $(SPARES_WORK)/spares_used_omitted.txt || \
+	  { echo "$(SPARES_USED) lists spare_r7c10_invx2_0, which this test connects"; exit 1; }
+	{ cat $(SPARES_WORK)/spares_used_omitted.txt; echo "spare_r7c10_invx2_0 inverter in front of a load of a u_regs flop"; } \
+	  > $(SPARES_WORK)/spares_used_listed.txt
+	if $(PYTHON) scripts/check_spares.py --placed $(or $(SPARES_START),$(BUILD)/place/placed.def) \
+	  --final $(SPARES_WORK)/spares_used.def --settings $(SETTINGS) --used $(SPARES_WORK)/spares_used_omitted.txt \
+	  > $(SPARES_WORK)/spares_used_omitted.log; then echo "the spare check passed a used spare left off the list"; exit 1; fi
+	grep "^FAIL spare spare_r7c10_invx2_0 " $(SPARES_WORK)/spares_used_omitted.log
+	grep -q "^FAIL spare spare_r7c10_invx2_0 has new connections but is not on the list of used spares" \
+	  $(SPARES_WORK)/spares_used_omitted.log
+	$(PYTHON) scripts/check_spares.py --placed $(or $(SPARES_START),$(BUILD)/place/placed.def) \
+	  --final $(SPARES_WORK)/spares_used.def --settings $(SETTINGS) --used $(SPARES_WORK)/spares_used_listed.txt \
+	  > $(SPARES_WORK)/spares_used_listed.log || { cat $(SPARES_WORK)/spares_used_listed.log; exit 1; }
+	@tail -n 1 $(SPARES_WORK)/spares_used_listed.log
+	@echo "the spare check fails on a used spare left off the list and passes once it is listed, as it must"
+
+ifndef ECO_BASE
 OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares
 OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares
+else
+# the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
+# equivalence, scan and reset simulations run on the changed netlist
+OWN_CHECKS := clock-report slvt-share check-busplan check-spares eqcheck scan-sim reset-sim
+OWN_TESTS := test-slvt-share test-check-busplan test-check-spares
+$(SPARES_USED): $(FINAL_DEF)
+	@test -f $@ || { echo "no list of used spares $@"; exit 1; }
+endif
 
 own-checks: $(OWN_CHECKS)
 
@@ -294,18 +426,32 @@ test-own-checks: $(OWN_TESTS)
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 
-signoff: $(FINAL_GDS)
+# At a release, with no level named, every level in turn.
+RELEASE_LEVELS := nunki_clv_m4_eco nunki_clv_m4 nunki_clv
+
+ifeq ($(if $(RELEASE),$(origin LEVEL)),file)
+signoff:
+	status=0; for level in $(RELEASE_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff RELEASE=1 || status=1; \
+	done; exit $$status
+else
+signoff: $(FINAL_GDS) $(if $(ECO_BASE),$(SYNTH_NETLIST) $(RTL))
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE); status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+endif
 
 # the same run, writing its figures into runs/signoff.csv; only after a change that moves them
-signoff-record: $(FINAL_GDS)
+signoff-record: $(FINAL_GDS) $(if $(ECO_BASE),$(SYNTH_NETLIST) $(RTL))
 	signoff run signoff/$(LEVEL).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
-# any target for the derivative: make signoff-m4, make views-m4, make place-m4
+# any target for the derivative: make signoff-m4, make views-m4, make place-m4; and for the
+# derivative's metal-only change: make signoff-eco, make views-eco
 %-m4: FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $*
+
+%-eco: FORCE
+	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4_eco $*
 
 # layout pictures: the placed cells by unit (the unit map below), and the routed design
 doc/layout$(PICTURE_SUFFIX).png: $(FINAL_DEF) flow/image.tcl

@@ -125,8 +125,23 @@ VIEWS_SDC_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS
 VIEWS_REPORTS := $(VIEWS_CHECK)/lef.rpt $(VIEWS_CHECK)/netlist.rpt $(VIEWS_SDC_REPORTS) \
 	$(VIEWS_CHECK)/liberty_SS.rpt $(VIEWS_CHECK)/liberty_FF.rpt
 
+# a metal-only change leaves the abstract as the base level's
+ifdef ECO_BASE
+VIEWS_BASE_LEF := $(ECO_BASE)/views/$(TOP).lef
+
+$(VIEWS_BASE_LEF): FORCE
+	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $@
+
+$(VIEWS_CHECK)/lef_base.rpt: $(VIEWS_LEF) $(VIEWS_BASE_LEF)
+	@mkdir -p $(dir $@)
+	cmp $(VIEWS_LEF) $(VIEWS_BASE_LEF) || { echo "FAIL the LEF differs from $(VIEWS_BASE_LEF)"; exit 1; }
+	echo "PASS the LEF equals the base level's, $(VIEWS_BASE_LEF)" > $@
+
+VIEWS_REPORTS += $(VIEWS_CHECK)/lef_base.rpt
+endif
+
 views-check: $(VIEWS_REPORTS) views-equivalence
-	@{ echo "LEF"; cat $(VIEWS_CHECK)/lef.rpt; echo; \
+	@{ echo "LEF"; cat $(VIEWS_CHECK)/lef.rpt $(filter %/lef_base.rpt,$(VIEWS_REPORTS)); echo; \
 	  echo "netlist"; cat $(VIEWS_CHECK)/netlist.rpt; echo; \
 	  echo "SDC: worst slack in ps in each mode and corner, from the sign-off report, on sign-off's parasitics and on the written ones"; \
 	  printf '%-6s %-3s %-13s %9s %9s %7s  %-4s %9s %7s\n' mode "" figure report timed diff "" written diff; \

@@ -494,13 +494,20 @@ def spare_groups(layout):
     return groups
 
 
-def check_spares(layout, masters, settings, band):
+def spare_terminals(layout, net):
+    """Cell pins and ports on a net, without the points of its routed wires."""
+    return [(inst, pin) for inst, pin in layout.nets.get(net, []) if inst == "PIN" or inst in layout.components]
+
+
+def check_spares(layout, masters, settings, band, used=None):
     """Spare groups: the mix, fixed places, tied inputs, open outputs, their clocks, and their reach, which is the
-    distance from a logic cell to the nearest cell of a group."""
+    distance from a logic cell to the nearest cell of a group. The spares named in used may have new connections,
+    and must have at least one; used is None where no list of used spares applies."""
     groups = spare_groups(layout)
     if not groups:
         fail("the layout has no spare cells")
         return groups
+    listed = used or set()
     flavor = settings["spare_flavor"]
     mix = settings["spare_mix"]
     wanted = {}
@@ -513,6 +520,7 @@ def check_spares(layout, masters, settings, band):
     row_start = layout.core()[0] + float(settings["corner_width"])
     boxes = []
     cells = 0
+    listed_count = 0
     for group, members in sorted(groups.items()):
         if sorted(members) != sorted(wanted):
             fail(f"{group} holds {sorted(members)}, not the mix {sorted(wanted)}")
@@ -529,20 +537,36 @@ def check_spares(layout, masters, settings, band):
             xs.append(location[0])
             ys.append(location[1])
             pins = masters.get(master, {}).get("pins", {})
+            changes = []
             for pin, direction in pins.items():
                 net = layout.pin_net.get((name, pin))
                 if direction == "OUTPUT":
                     if label.startswith("tie_"):
                         if net != f"{group}_low_{label[4:]}":
                             fail(f"spare tie {name} drives {net}, not {group}_low_{label[4:]}")
-                    elif net is not None and len(layout.nets.get(net, [])) > 1:
-                        fail(f"spare {name} pin {pin} drives {net}")
+                            continue
+                        outside = [inst for inst, _ in spare_terminals(layout, net) if not inst.startswith(group + "_")]
+                        if outside:
+                            changes.append(f"ties cells outside {group} to {net}, such as {outside[0]}")
+                    elif net is not None and len(spare_terminals(layout, net)) > 1:
+                        changes.append(f"pin {pin} drives {net}")
                 elif direction == "INPUT":
                     if label.startswith("sdfh") and pin == "CLK":
                         continue
                     kind = "flops" if label.startswith("sdfh") else "gates"
-                    if net != f"{group}_low_{kind}":
-                        fail(f"spare {name} pin {pin} is on {net}, not on {group}_low_{kind}")
+                    if net is None and name in listed:
+                        fail(f"used spare {name} pin {pin} is open")
+                    elif net != f"{group}_low_{kind}":
+                        changes.append(f"pin {pin} is on {net}, not on {group}_low_{kind}")
+            if name in listed:
+                listed_count += 1
+                if not changes:
+                    fail(f"spare {name} is listed as used but has no new connection")
+            else:
+                for change in changes:
+                    fail(f"spare {name} {change}")
+                if changes and used is not None:
+                    fail(f"spare {name} has new connections but is not on the list of used spares")
             if label.startswith("sdfh"):
                 x, y = location[0], location[1]
                 expected = "fabric_clk" if x < row_start and y < band[0] else "core_clk"
@@ -567,7 +591,8 @@ def check_spares(layout, masters, settings, band):
                 fail(f"cell {name} at ({x:.1f}, {y:.1f}) has no spare group within {SPARE_REACH} um ({distance:.1f})")
     if far > 5:
         fail(f"{far} cells have no spare group within {SPARE_REACH} um")
-    print(f"spares: {len(groups)} groups, {cells} cells, farthest logic cell {worst:.1f} um from a group")
+    usage = "" if used is None else f", {listed_count} listed as used"
+    print(f"spares: {len(groups)} groups, {cells} cells{usage}, farthest logic cell {worst:.1f} um from a group")
     return groups
 
 

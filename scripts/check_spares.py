@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of the final layout to their placed masters and places, and to the floorplan's spare rules."""
+"""Holds the spare cells of the final layout to their placed masters, places and clocks, and to the floorplan's spare
+rules, which the spares on a list of used spares are exempt from in their connections."""
 
 import argparse
 import os
@@ -9,12 +10,31 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as floorplan
 
 
+def read_used(path):
+    """The list of used spares: one '<instance> <function>' a line, '#' starts a comment line."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"no list of used spares {path}")
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2 or not words[1].strip():
+            raise SystemExit(f"{path}:{number}: no function for {words[0]}")
+        if words[0] in used:
+            raise SystemExit(f"{path}:{number}: {words[0]} is listed twice")
+        used[words[0]] = words[1].strip()
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--placed", required=True, help="DEF after placement, or the one that a metal-only change starts from")
     parser.add_argument("--final", required=True, help="DEF after routing and the last repairs")
     parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--used", help="list of the spares that a metal-only change connected")
     arguments = parser.parse_args()
+    used = read_used(arguments.used) if arguments.used else None
 
     settings = floorplan.read_settings(arguments.settings)
     platform = settings["platform"]
@@ -37,6 +57,22 @@ def main():
         floorplan.fail(f"spare {name} was {before[name][0]} at {before[name][1]}, now {after[name][0]} at {after[name][1]}")
     if len(changed) > 5:
         floorplan.fail(f"{len(changed)} spares were sized or moved after placement")
+    # a start layout with its clock tree holds each spare flop to its own clock net, one without the tree
+    # to the clock port behind it
+    for name in sorted(set(before) & set(after)):
+        if not before[name][0].startswith("SDFH"):
+            continue
+        placed_clock = floorplan.clock_of(placed, masters, name)
+        final_clock = floorplan.clock_of(final, masters, name)
+        if final_clock != placed_clock:
+            floorplan.fail(f"spare flop {name} was clocked from {placed_clock}, now from {final_clock}")
+        placed_net = placed.pin_net.get((name, "CLK"))
+        final_net = final.pin_net.get((name, "CLK"))
+        from_port = floorplan.driver(placed, masters, placed_net) == ("PIN", placed_clock)
+        if not from_port and final_net != placed_net:
+            floorplan.fail(f"spare flop {name} was clocked by net {placed_net}, now by {final_net}")
+    for name in sorted(set(used or {}) - set(after)):
+        floorplan.fail(f"listed spare {name} ({used[name]}) is not a spare cell of the final layout")
 
     banks = {0: [], 1: []}
     for name, (master, location) in final.components.items():
@@ -46,14 +82,15 @@ def main():
         floorplan.fail("the final layout lacks a bank")
     else:
         band = (max(box[3] for box in banks[1]), min(box[1] for box in banks[0]))
-        floorplan.check_spares(final, masters, settings, band)
+        floorplan.check_spares(final, masters, settings, band, set(used) if used is not None else None)
 
     for message in floorplan.failures:
         print(f"FAIL {message}")
     if floorplan.failures:
         print(f"spare check: {len(floorplan.failures)} failures")
         return 1
-    print(f"spare check: {len(after)} spare cells at their placed masters and places")
+    usage = "" if used is None else f", {len(used)} of them listed as used"
+    print(f"spare check: {len(after)} spare cells at their placed masters and places{usage}")
     return 0
 
 

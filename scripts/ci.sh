@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: function, flow through global placement, equivalence and early sign-off,
-# for nunki_clv and then for nunki_clv_m4
+# for nunki_clv, then for nunki_clv_m4, then the patches and bench of nunki_clv_m4_eco
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -50,6 +50,11 @@ step m4-equivalence make equivalence-m4
 step m4-early verdict build/ci/m4-early signoff run signoff/nunki_clv_m4.toml --early build/nunki_clv_m4/place/placed.def --out build/ci/signoff-m4-early
 step m4-reset-sim make reset-sim-m4
 step m4-scan-sim make scan-sim-m4
+
+# the derivative's FRAME change in metal alone: its patches apply to copies of the RTL and the
+# testbench, and the patched bench passes on the patched RTL
+step eco-patches make LEVEL=nunki_clv_m4_eco eco-patches
+step eco-function verdict build/ci/eco-function signoff run signoff/nunki_clv_m4_eco.toml --only lock,design,bench --out build/ci/signoff-eco-function
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

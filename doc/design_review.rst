@@ -123,3 +123,77 @@ Bench runs are those of tb/README.rst.
        discards beats until it arrives. The source restarts from site 0 after a
        core reset.
      - bench run ``core_reset`` (stale beats offered, then a restart)
+
+Release 1.3
+-----------
+
+The FRAME change of release 1.3 (level ``nunki_clv_m4_eco``) was checked
+against the register block, the status crossing, the interface and the spare
+cells as built, in operation, at resets and against its budgets. Each finding
+below names its fix and the test or run meant to cover it. The bench tests of
+E1 and E3 have run on the patched RTL (tb/README.rst, section Level
+nunki_clv_m4_eco). The sign-off runs named for E2, E4 and E5 belong to the ECO
+level and are not recorded in this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With FRAME set on each rise of the status copy's frame bit, a framing
+       error on beat 0 of the job after a failed job is never reported. The
+       loader clears its frame flag when the job starts and sets it again two
+       core cycles later, while a copy is taken about every 18 core cycles, so
+       the copy reads 1 straight from one job into the next and shows no rise.
+     - high
+     - FRAME is set on the rise of the frame bit qualified by START pending
+       low. START pending lasts until the second status copy that loads after
+       the acknowledge has reached the fabric, and the core captured that copy
+       after it started the job.
+     - bench run ``framing`` of the ECO level: jobs back to back with a framing
+       error on beat 0, START at each of the eight phases of the status
+       crossing, and STATUS read with ERROR or SITES_DONE in every fabric cycle
+   * - E2
+     - A plain incremental route on the routed database cannot hold M6 to M9.
+       The changed nets lie beside the ``fabric_clk`` tree and the ``core_clk``
+       entry, the router moves neighbouring wires and clock trunks, and a lower
+       top layer on a routed database stops at the old guides.
+     - high
+     - The changed nets are routed in a session from the DEF in which every
+       other net is made special with its shapes as special wires, with M5 on
+       top, and their wiring is spliced into the ECO's DEF.
+     - the ``[frozen]`` layers and base_layers checks and the nets-rerouted
+       goal of the ECO level's sign-off
+   * - E3
+     - A fabric reset alone clears FRAME and the status copy, so the first copy
+       after the reset shows the last job's frame bit as a rise, and FRAME
+       reads set again after software has cleared it.
+     - medium
+     - The interface states that a fabric reset clears FRAME and that the first
+       status copy after it sets FRAME again if the last job saw a framing
+       error, as the read-only bit showed it.
+     - bench run ``fabric_reset`` of the ECO level: fabric resets alone after
+       FRAME was cleared, with STATUS or ERROR read in every fabric cycle from
+       the first one after the release
+   * - E4
+     - The project's spare check requires every spare input on its tie net and
+       no spare output loaded, so it fails the ECO layout.
+     - medium
+     - The ECO writes the list of the spares that it uses. The check accepts
+       the new connections of the listed spares and still holds the master,
+       place and clock of every spare, at every level.
+     - the spare check on the ECO level, and its test on a layout with a used
+       spare left off the list
+   * - E5
+     - Moving the input of the synthesized read multiplexer for ERROR bit 0
+       from the frame bit to the flag rewires a cell that is not a spare.
+     - low
+     - That pin is named as the only such change, and the ECO script reports
+       it.
+     - the equivalence of the ECO netlist with the patched RTL, and the ECO's
+       run record

@@ -858,6 +858,62 @@ edges, at the same places. The east row moves with the output buffer by
 of the band; the top must take the positions of release 1.2 from its tables
 or its LEF.
 
+The metal-only change nunki_clv_m4_eco
+--------------------------------------
+
+``nunki_clv_m4_eco`` is ``nunki_clv_m4`` of release 1.2 with ERROR.FRAME made
+write-1-to-clear (doc/interface.rst, section ERROR.FRAME at level
+nunki_clv_m4_eco). Its views are built with ``make views-eco`` under
+build/nunki_clv_m4_eco/views. A top that holds the derivative of release 1.2
+takes the change as new masks for the layers below alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against ``nunki_clv_m4`` of release 1.2
+   * - masks that change
+     - M1 to M5 and the vias V1 to V4; the cells, their places, the fill and
+       every shape from V5 up are unchanged ([frozen] of its sign-off)
+   * - LEF abstract
+     - the same file (the views check compares them byte for byte)
+   * - ports, pins, timing budgets, supplies, scan chains
+     - unchanged
+   * - netlist
+     - 8 spare cells of group ``spare_r0c0`` connected, 17 nets changed, two
+       pins of one read-multiplexer cell moved
+   * - behaviour
+     - ERROR bit 0 is cleared by a write of 1 or an accepted start and set
+       once for each job that saw a framing error; a fabric reset clears it
+       and the first status copy after the reset sets it again
+
+The spares used, from the ECO's list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Function
+   * - ``spare_r0c0_nand2x1_0``
+     - qualified frame bit, inverted
+   * - ``spare_r0c0_invx2_0``
+     - qualified frame bit
+   * - ``spare_r0c0_sdfhx1_0``
+     - qualified frame bit one cycle late
+   * - ``spare_r0c0_ao22x1_0``
+     - clear: ERROR write strobe with write data bit 0, or accepted start
+   * - ``spare_r0c0_nor2x1_0``
+     - flag held
+   * - ``spare_r0c0_aoi22x1_0``
+     - next flag, inverted
+   * - ``spare_r0c0_nor2x1_1``
+     - next flag, low in the fabric reset
+   * - ``spare_r0c0_sdfhx1_1``
+     - the FRAME flag
+
+The group keeps 8 unused cells (an inverter, both buffers, a NAND, the OAI,
+the XOR and both tie cells), and every other group is untouched.
+
 Left to the top level
 ---------------------
 

@@ -3,6 +3,9 @@ Nunki-CLV interface
 
 This document gives what is seen at the ports and registers of ``nunki_clv``.
 The computation and the data formats are in the specification (doc/plan.rst).
+Levels ``nunki_clv`` and ``nunki_clv_m4`` behave alike at the ports apart
+from ``NUM_MULT``. Level ``nunki_clv_m4_eco`` differs from ``nunki_clv_m4``
+only in ERROR.FRAME (section FRAME at level nunki_clv_m4_eco).
 
 Ports
 -----
@@ -227,7 +230,7 @@ Registers
      - ERROR
      - R, W1C
      - 0
-     - bit 0 FRAME (read only: the running or last job saw a framing error, cleared by the next accepted start), bit 1 CONFIG (zero extent at start, W1C), bit 2 BUSY (start refused while busy or pending, W1C)
+     - bit 0 FRAME (the running or last job saw a framing error; at ``nunki_clv`` and ``nunki_clv_m4`` read only, cleared by the next accepted start; at ``nunki_clv_m4_eco`` W1C, also cleared by an accepted start), bit 1 CONFIG (zero extent at start, W1C), bit 2 BUSY (start refused while busy or pending, W1C)
    * - 0x010
      - COEFF
      - RW
@@ -264,10 +267,40 @@ Registers
      - 0
      - worst pivot-loop latency of rows 0 to 5, in cycles
 
-Busy, done, core in reset, FRAME, SITES_DONE and the monitors come from the
-status crossing and may be a few cycles old. START pending is set from the
-accepted write until a status copy taken after the core's acknowledge has
-arrived, so it gives way directly to busy or done.
+Busy, done, core in reset, SITES_DONE and the monitors come from the status
+crossing and may be a few cycles old, and so does FRAME at ``nunki_clv`` and
+``nunki_clv_m4``. START pending is set from the accepted write until a status
+copy taken after the core's acknowledge has arrived, so it gives way directly
+to busy or done.
+
+FRAME at level nunki_clv_m4_eco
+-------------------------------
+
+At level ``nunki_clv_m4_eco`` FRAME is a flag in the fabric domain, so that
+software can clear ERROR by reading it, writing the value back and reading
+until it reads zero. The flag is set at the fabric edge after the qualified
+frame bit rises. The qualified bit is the status copy's frame bit while START
+pending is low, and 0 while START pending is high.
+
+The qualification is needed because the copy carries the last job's frame bit
+into the next job. START pending falls when the second status copy that loads
+after the core's acknowledge has reached the fabric arrives. That copy was
+captured after the core started the job, so its frame bit and SITES_DONE are
+the new job's. The copy before it may already show busy together with the last
+job's frame bit and SITES_DONE.
+
+FRAME is cleared by a write to ERROR with bit 0 set and by an accepted start.
+When a set and a clear fall in the same cycle, FRAME is set. A job reports
+its framing error once, apart from the report after a fabric reset below:
+after a write of 1, FRAME stays clear while the copy's frame bit stays high,
+and is set again only by the next rise.
+
+A core reset alone leaves FRAME as it is. The copy's frame bit clears with
+the core reset, which sets nothing. A fabric reset clears FRAME, and the first
+status copy after the reset sets it again, one fabric cycle after STATUS first
+shows that copy, if the last job saw a framing error. After a fabric reset
+FRAME therefore reads as the read-only bit of ``nunki_clv_m4`` does, one
+cycle later.
 
 Where requests meet
 -------------------
@@ -285,8 +318,22 @@ Where requests meet
      - the register changes; the running job keeps its copy from its start
    * - write of 1 to an ERROR bit in the cycle that sets it
      - the bit stays set (setting wins)
-   * - a write of 1 to FRAME
+   * - a write of 1 to FRAME at ``nunki_clv`` or ``nunki_clv_m4``
      - no effect; FRAME clears at the next accepted start
+   * - FRAME set and cleared in one cycle at ``nunki_clv_m4_eco``
+     - FRAME is set (setting wins over a write of 1 and over an accepted start)
+   * - a write of 1 to FRAME while a job runs at ``nunki_clv_m4_eco``
+     - FRAME clears and stays clear while the copy's frame bit stays high, so a
+       framing error that the job saw before the write is not reported again
+   * - a core reset alone at ``nunki_clv_m4_eco``
+     - FRAME keeps its value through the reset and after it
+   * - a fabric reset alone at ``nunki_clv_m4_eco``
+     - FRAME clears; the first status copy after the reset sets it again one
+       cycle after it loads if the last job saw a framing error
+   * - START accepted while FRAME is set at ``nunki_clv_m4_eco``
+     - FRAME clears at the end of the START's data phase, so a read right
+       behind the START reads 0; the new job's framing error sets it once START
+       pending has fallen
    * - START and ``core_rst_n`` in one cycle
      - ERROR response if the fabric already sees the core in reset; otherwise the start may be lost with the reset, and STATUS shows neither busy nor done
    * - engine read and loader write to one link bank in a cycle

@@ -716,6 +716,93 @@ with rows counted from the south and columns from the west. The tie cells are
 ``spare_rROWcCOLUMN_tie_gates`` and ``_tie_flops``, and they drive the nets
 ``spare_rROWcCOLUMN_low_gates`` and ``_low_flops``.
 
+The metal-only change of nunki_clv_m4_eco
+-----------------------------------------
+
+Level ``nunki_clv_m4_eco`` is ``nunki_clv_m4`` after one change in metal
+alone: ERROR.FRAME becomes a write-1-to-clear flag (doc/interface.rst gives
+its behaviour). The change starts from release 1.2's final DEF of
+``nunki_clv_m4``. Make rebuilds that DEF from the derivative's unchanged
+scripts, and the change stops unless its SHA-256 digest equals the one
+committed in runs/ (``nunki_clv_m4_release_1.2.sha256``). The RTL and the
+testbench of the level are copies under build/nunki_clv_m4_eco with the patches
+of eco/ applied, so rtl/ and tb/ stay as the base levels use them.
+
+The patched RTL adds two registers to ``nunki_regs``: the qualified frame bit
+one cycle late, without a reset, and the flag. The ECO builds exactly that
+logic from one spare group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - ``NAND2x1``
+     - qualified frame bit, inverted
+     - the status copy's frame bit, START pending low
+   * - ``INVx2``
+     - qualified frame bit
+     - the NAND
+   * - ``SDFHx1``
+     - the qualified bit one cycle late (inverted output)
+     - the inverter
+   * - ``AO22x1``
+     - clear
+     - ERROR write strobe and write data bit 0, accepted start on both of
+       the other inputs
+   * - ``NOR2x1``
+     - flag held
+     - the flag inverted, the clear
+   * - ``AOI22x1``
+     - next flag, inverted
+     - the qualified bit and the delayed bit inverted (a rise), the held
+       flag on both of the other inputs
+   * - ``NOR2x1``
+     - next flag
+     - the AOI, the synchronized fabric reset
+   * - ``SDFHx1``
+     - the flag (inverted output)
+     - the second NOR
+
+The read multiplexer of the synthesized register block takes the frame bit
+inverted, at two pins of one ``OA332x1`` that carry ERROR bit 0. Both pins
+move from the frame bit to the flag's inverted output. It is the only
+connection of a cell that is not a spare to change, and the ECO script reports
+it. The flag's flops are the spare group's own, on the ``fabric_clk`` tree,
+with their scan inputs and enables still tied, so they stay off the chains.
+
+The script (``flow/frame_eco.tcl``) finds every object by query. Each net
+that it connects is found by its function, evaluated from the cells' Liberty
+functions over the registers that feed it: the frame bit, START pending low,
+the ERROR write strobe, write data bit 0 behind its port buffers and the
+synchronized fabric reset. The accepted start is the select of the
+configuration holding register's load multiplexers, checked against its
+function at the point of a start and with each of its 44 inputs flipped. Of
+several nets with the same function, the one nearest to the spare group is
+taken, but never one driven inside a synchronizer. Of the two spare groups
+whose flops are on ``fabric_clk``, the one with the least new wire is used.
+
+The wiring keeps the masks from V5 up as release 1.2 drew them.
+
+- Every net that the change does not connect is held: in a scratch session
+  read from the DEF its shapes become special wiring, which the router sees
+  and does not move.
+- A net that gains a pin keeps its wiring and gets a new branch from the new
+  pin to its nearest segment on M2 to M4.
+- The frame bit's net loses the two multiplexer pins. Its wire up to M3 on
+  that branch is removed, and the rest of the branch stays as a stub on M4 to
+  M7, since M6 and M7 are frozen.
+- The spare group's two tie nets, which stay on M1 to M4, are routed anew.
+- New nets are routed with M5 on top.
+
+Only the wiring of the changed nets leaves the scratch session. It is
+spliced into the base DEF (``scripts/frame_wires.py``), so every other line
+of the DEF, the cells and fill included, is the base's. The GDS is written
+from that DEF. The ECO stage then checks the design rules around the changed
+nets and antennas over the whole layout, and reports the timing of the
+changed paths at SS and FF before and after.
+
 Bus plan
 --------
 

@@ -55,3 +55,31 @@ nunki_clv_m4,site_multiplier_cycles,9828
 nunki_clv_m4,synth_cells,76558
 nunki_clv_m4,timed_endpoints,94400
 nunki_clv_m4,wire_length_um,900775
+nunki_clv_m4_eco,bench_cycles_per_site,2457
+nunki_clv_m4_eco,bench_link_read_cycles,4
+nunki_clv_m4_eco,bench_link_read_cycles_bank0,4
+nunki_clv_m4_eco,bench_link_read_cycles_bank1,4
+nunki_clv_m4_eco,bench_multipliers,4
+nunki_clv_m4_eco,bench_pivot_loop_cycles,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row0,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row1,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row2,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row3,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row4,14
+nunki_clv_m4_eco,bench_pivot_loop_cycles_row5,9
+nunki_clv_m4_eco,bench_steady_from_ns,14137
+nunki_clv_m4_eco,bench_steady_to_ns,35970
+nunki_clv_m4_eco,cell_area_um2,14063.3
+nunki_clv_m4_eco,core_area_um2,48130.7
+nunki_clv_m4_eco,die_area_um2,50096.3
+nunki_clv_m4_eco,excepted_endpoints,1444
+nunki_clv_m4_eco,exceptions,15
+nunki_clv_m4_eco,hold_slack_ns,0.013385
+nunki_clv_m4_eco,max_delays_ns,13.333
+nunki_clv_m4_eco,period_ns,1.111
+nunki_clv_m4_eco,power_mw,72.7588
+nunki_clv_m4_eco,setup_slack_ns,0.036362
+nunki_clv_m4_eco,site_multiplier_cycles,9828
+nunki_clv_m4_eco,synth_cells,76358
+nunki_clv_m4_eco,timed_endpoints,94404
+nunki_clv_m4_eco,wire_length_um,900856

@@ -410,7 +410,7 @@ OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check
 else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
 # equivalence, scan and reset simulations run on the changed netlist
-OWN_CHECKS := clock-report slvt-share check-busplan check-spares eqcheck scan-sim reset-sim
+OWN_CHECKS := clock-report slvt-share check-busplan check-spares equivalence scan-sim reset-sim
 OWN_TESTS := test-slvt-share test-check-busplan test-check-spares
 $(SPARES_USED): $(FINAL_DEF)
 	@test -f $@ || { echo "no list of used spares $@"; exit 1; }

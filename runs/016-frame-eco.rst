@@ -168,7 +168,7 @@ Sign-off
    PASS  goals        12 of 12 items passed
    SIGNOFF PASS nunki_clv_m4_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The project's equivalence check (eqcheck) did not decide the changed netlist
+The project's equivalence check (``make equivalence-eco``) did not decide the changed netlist
 against the patched RTL. Three runs ended INCONCLUSIVE: mode replace with the
 patched synthesis' stages as hints (no relation between the registers after
 791 s), the same with the base synthesis' stages (754 s), and mode reset with

@@ -125,17 +125,23 @@ VIEWS_SDC_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS
 VIEWS_REPORTS := $(VIEWS_CHECK)/lef.rpt $(VIEWS_CHECK)/netlist.rpt $(VIEWS_SDC_REPORTS) \
 	$(VIEWS_CHECK)/liberty_SS.rpt $(VIEWS_CHECK)/liberty_FF.rpt
 
-# a metal-only change leaves the abstract as the base level's
+# A metal-only change leaves the abstract as the base level's. The writer lists the pins in the
+# order of the database, which reading the DEF back changes, so pins compare by name; a copy with
+# one supply strap 1 nm longer must fail.
 ifdef ECO_BASE
 VIEWS_BASE_LEF := $(ECO_BASE)/views/$(TOP).lef
 
 $(VIEWS_BASE_LEF): FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $@
 
-$(VIEWS_CHECK)/lef_base.rpt: $(VIEWS_LEF) $(VIEWS_BASE_LEF)
+$(VIEWS_CHECK)/lef_base.rpt: $(VIEWS_LEF) $(VIEWS_BASE_LEF) scripts/compare_lef.py
 	@mkdir -p $(dir $@)
-	cmp $(VIEWS_LEF) $(VIEWS_BASE_LEF) || { echo "FAIL the LEF differs from $(VIEWS_BASE_LEF)"; exit 1; }
-	echo "PASS the LEF equals the base level's, $(VIEWS_BASE_LEF)" > $@
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_LEF) $(VIEWS_BASE_LEF) > $@.new || { cat $@.new; exit 1; }
+	perl -pe 's/^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)/$$1 . ($$2 + 0.001)/e if /^\s*RECT / && !$$done++' $(VIEWS_LEF) > $(VIEWS_CHECK)/lef_faulty.lef
+	if $(PYTHON) scripts/compare_lef.py $(VIEWS_CHECK)/lef_faulty.lef $(VIEWS_BASE_LEF) > $(VIEWS_CHECK)/lef_faulty.log; then \
+	  echo "the LEF comparison passed a strap 1 nm longer"; exit 1; fi
+	{ cat $@.new; echo "against the base level's $(VIEWS_BASE_LEF); a copy with one strap 1 nm longer fails"; } > $@
+	rm $@.new
 
 VIEWS_REPORTS += $(VIEWS_CHECK)/lef_base.rpt
 endif

@@ -405,3 +405,19 @@ the release runs 014 and 015 signed off unchanged), ``make views-check`` and
      - the same
 
 The pending row ``views-check-m4`` was removed with commit 412f2f2.
+
+Release 1.3, nunki_clv_m4_eco
+-----------------------------
+
+On the build of the ECO level's recording run (record 016), ``make views-eco``
+and ``make views-check-eco`` passed: SDC within 0.6 ps of the report in all 24
+figures (func SS setup +36.4, FF hold +13.4), Liberty within 1.4 ps at SS and
+FF, the netlists proved equal to the signed-off netlist (583,401 instances),
+and the LEF holds 375 pins, layers and outline as in the layout.
+
+The level's LEF was first compared with the derivative's byte for byte, and
+that failed: the abstract writer lists the pins in the order of the
+database, and the database read back from the spliced DEF holds VDD and VSS
+first. ``scripts/compare_lef.py`` now compares the pins by name and every
+other line as it stands. The two abstracts are equal so, and a copy with one
+supply strap 1 nm longer fails the comparison.

@@ -246,6 +246,9 @@ $(RTL) &: $(BUILD)/patched/inputs.sha
 
 eco-patches: $(RTL)
 
+# synthesis hashes the patched copies, so they come first
+$(BUILD)/synth/inputs.sha: $(RTL)
+
 $(ECO_BASE_DEF): FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 final
 

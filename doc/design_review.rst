@@ -130,10 +130,13 @@ Release 1.3
 The FRAME change of release 1.3 (level ``nunki_clv_m4_eco``) was checked
 against the register block, the status crossing, the interface and the spare
 cells as built, in operation, at resets and against its budgets. Each finding
-below names its fix and the test or run meant to cover it. The bench tests of
-E1 and E3 have run on the patched RTL (tb/README.rst, section Level
-nunki_clv_m4_eco). The sign-off runs named for E2, E4 and E5 belong to the ECO
-level and are not recorded in this document.
+below names its fix and the test or run that covers it. The bench tests of
+E1 and E3 run on the patched RTL in every bench check of the level
+(tb/README.rst, section Level nunki_clv_m4_eco). The sign-off and the project's
+checks named for E2, E4 and E5 passed in the level's recording run and its
+release run (runs/, records 016 and 017), except the project's own
+equivalence check, which ended undecided; the sign-off's equiv and rtl checks
+prove the netlist there.
 
 .. list-table::
    :header-rows: 1

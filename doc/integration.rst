@@ -12,7 +12,9 @@ the specification and in the interface document.
 
 Every measured figure below comes from sign-off run 014 of release 1.2, which
 gave SIGNOFF PASS on the layout that is released, unless the text names
-another run. The outline, the macros, the power grid and the supply pins are
+another run. Releases 1.2.1 and 1.3 leave the layouts of ``nunki_clv`` and
+``nunki_clv_m4`` byte for byte as release 1.2 built them, and their release
+runs 018 and 017 gave the same figures. The outline, the macros, the power grid and the supply pins are
 those of release 1.0, while the signal pins, the spare cells and the clock
 tree changed in release 1.2. Figures that rest on the SRAMs'
 typical-only timing views or on their stated power are marked as estimates.

@@ -169,3 +169,43 @@ with a name stands beside this file.
      - 0 (router and deck, 105 of 522 windows; four more seeds, record 014)
      - 14,063
      - 014-release.rst
+   * - 016 the FRAME change, ``nunki_clv_m4_eco``; recording sign-off
+     - 4bfbd4c (the flow of the change; records and documents follow it)
+     - ECO on release 1.2's final DEF, GDS, ``make signoff-record-eco``, SIGNOFF PASS; the project's scripts pass but the equivalence check, undecided
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 016-frame-eco.rst
+   * - 017 releases 1.2.1 and 1.3, ``nunki_clv_m4``
+     - af0e098 (clean clone; the ECO level stopped before its sign-off, record 017)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 017-release.rst
+   * - 018 releases 1.2.1 and 1.3, ``nunki_clv``
+     - af0e098 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,434
+     - 017-release.rst
+   * - 019 release 1.3, ``nunki_clv_m4_eco``
+     - db9e6a1 (the same clone, fast-forwarded)
+     - ECO, GDS, ``make signoff-eco RELEASE=1``, SIGNOFF PASS; the project's scripts pass but the equivalence check, undecided
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 017-release.rst

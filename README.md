@@ -22,43 +22,55 @@ southwest corner. Each colour is one RTL unit, and the magenta marks in a
 regular grid are the spare-cell groups. doc/layout_m4.png shows it
 routed, and doc/layout_placed.png and doc/layout.png show `nunki_clv`.
 
-**Release 1.2 is commit 412f2f2.** Both levels are ready for metal-only ECOs:
-each outline is a constant of its settings, every pin has a fixed place in a
-fixed order from the data flow, and spare-cell groups stand on a grid over
-the core. From a clean clone, both levels were rebuilt from synthesis, and
-`make signoff RELEASE=1` and `make signoff-m4 RELEASE=1` gave SIGNOFF PASS
-(runs/, record 014), with the project's own scripts passing. The
-figures below come from those runs and their builds.
+A third level, `nunki_clv_m4_eco`, is `nunki_clv_m4` of release 1.2 after a
+change in metal alone: ERROR.FRAME clears on a write of 1, built from eight
+spare cells in the southwest corner (doc/layout_frame_eco.png shows the
+changed nets).
 
-Release 1.1 (commit e1dd0d6) and release 1.0 (commit 7ba679a) build from
-their own commits, which hold their own flow and limits. Release 1.1 was
-rebuilt so in a clean clone for its release runs (runs/, records 011 and 012),
-and no later commit rewrites history.
+**Release 1.3 is commit db9e6a1**, and **release 1.2.1 is commit e473ae5**.
+Release 1.2.1 strengthens the testbench alone: RTL, flow and layouts are
+release 1.2's. Release 1.3 adds the ECO level. In a clean clone of af0e098,
+`make signoff RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF
+PASS at `nunki_clv_m4` and `nunki_clv` with the project's own checks (runs 017
+and 018), but stopped the ECO level before its sign-off for a missing make
+rule. Commit db9e6a1 adds that rule, which touches the ECO level alone, and
+`make signoff-eco RELEASE=1` in the same clone, fast-forwarded, rebuilt the
+ECO level from the derivative's final DEF, whose digest it checked
+(run 019, SIGNOFF PASS, 30 checks passed with the lock, [frozen] and record 30 of 30). Record 017 has the runs. The base levels' netlists and
+final DEFs in that clone are byte-identical to release 1.2's builds, so runs
+017 and 018 stand for both releases.
+
+Releases 1.2 (412f2f2), 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own
+commits, and no later commit rewrites history.
 
 ## Targets and results
 
-| Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) |
-|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 014) | +36.4 ps (run 015) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 014) | +13.4 ps at FF (run 015) |
-| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (clock report, run 014's build) | 60.0 ps (clock report, run 015's build) |
-| insertion delay from the corner pin | at most 350 ps | 333.0 ps (run 014's build) | 337.2 ps (run 015's build) |
-| port registers against the mean arrival | within 30 ps | 7.4 ps (run 014's build) | 9.5 ps (run 015's build) |
-| SLVT share | at most 32% of cells | 3.1% (run 014's build) | 3.6% (run 015's build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 014) | 1.25% VDD, 1.00% VSS, estimates (run 015) |
-| link read, both banks | at most 6 cycles | 4 (run 014) | 4 (run 015) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 014) | 14, row 5: 9 (run 015) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 014) | 2,457 (run 015) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 014) | 4; 9,828 (run 015) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 014) | 76,558 (run 015) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um, 47,746 um2 (run 014) | 51.7%, 1.592; die 281.124 x 178.200 um, 50,096 um2 (run 015) |
-| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (run 014's build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (run 015's build) |
-| pins | fixed places from the data flow | the pin table of the integration notes (run 014's build) | the same (run 015's build) |
-| bus plan | layout matches the table | matches (run 014's build) | matches (run 015's build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 014) | 72.8 mW, estimate (run 015) |
+Runs 017, 018 and 019 are the release sign-offs of `nunki_clv_m4`,
+`nunki_clv` and `nunki_clv_m4_eco` in record 017; "its build" means the project's
+own scripts on the build that the run read.
 
-"Run 014's build" and "run 015's build" mean the project's own scripts, run
-by `make signoff` on the builds that those release runs read. The IR drop
+| Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` |
+|---|---|---|---|---|
+| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 018) | +36.4 ps (run 017) | +36.4 ps (run 019) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 018) | +13.4 ps at FF (run 017) | +13.4 ps at FF (run 019); new paths +37.6 ps at FF (record 016) |
+| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) |
+| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) |
+| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) |
+| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 018) | 1.25% VDD, 1.00% VSS, estimates (run 017) | 1.25% VDD, 1.00% VSS, estimates (run 019) |
+| link read, both banks | at most 6 cycles | 4 (run 018) | 4 (run 017) | 4 (run 019) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 018) | 14, row 5: 9 (run 017) | 14, row 5: 9 (run 019) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 018) | 2,457 (run 017) | 2,457 (run 019) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 018) | 4; 9,828 (run 017) | 4; 9,828 (run 019) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 018) | 76,558 (run 017) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 019) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 018) | 51.7%, 1.592; die 281.124 x 178.200 um (run 017) | the derivative's (run 019) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 019) |
+| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 018) | 28 and 18; 99.5%, 98.9% (run 017) | 28 and 18; 99.5%, 98.9% (run 019) |
+| bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 018) | 72.8 mW, estimate (run 017) | 72.8 mW, estimate (run 019) |
+
+The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
 paths through the SRAMs on their typical-only timing views, so both are
 estimates. The cell counts are 37% and 53% above the requirements'
@@ -69,39 +81,45 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
-- Both levels gave SIGNOFF PASS in `make signoff RELEASE=1` and
-  `make signoff-m4 RELEASE=1` from a clean clone (runs 014 and 015), with the
-  spare cells in, the lock and every recorded figure among the passed checks,
-  and the project's own scripts passed in the same runs: clock report,
-  utilization, SLVT share, bus plan by direction, floorplan, pins, scan
-  settings and spare cells.
-- Hold at FF is +9.1 ps and +13.4 ps, against +8.1 and +2.3 ps in release
-  1.1. The derivative's +2.3 ps of release
-  1.1 came from repairing hold on global-route wires, which read the SRAM
-  write-data wires slower than extraction; the ECO stage now repairs below
-  8 ps on the extracted wires (runs/, record 013).
-- The hand-off SDC is written per mode and corner on sign-off's parasitics,
-  and the read-back of both levels' views passes (runs/, read-back of the
-  views). signoff/pending was empty at the release commit.
-- DRC ran with four more seeds at each level beside the default draw (runs/,
-  record 014).
-- CI runs both levels in 13 steps and passed from a clean clone with an
-  empty HOME: of 412f2f2 in 53 minutes beside the release run and the DRC
-  draws, and of a2dee4d alone in 18 minutes.
+- Releases 1.2.1 and 1.3, record 017: the release sign-off gave SIGNOFF PASS
+  at all three levels in a clean clone (runs 017, 018 and 019), with the lock
+  and every recorded figure among the passed checks. The project's own scripts passed at the two base
+  levels (clock report, utilization, SLVT share, bus plan, floorplan, pins,
+  scan settings, spare cells), and at the ECO level all but the equivalence
+  check passed (clock report, SLVT share, bus plan, spare check with its list
+  of used spares, scan shift and four-state reset simulations on the changed
+  netlist).
+- The FRAME change (record 016): eight spare cells of group `spare_r0c0` and
+  two moved pins of one read-multiplexer cell, no cell added, removed, moved
+  or resized, fill included; V5 to M9, pins, outline and clock tree
+  unchanged; 17 nets rerouted, exactly the nets that the change connects. The
+  patched bench tests the write-back loop, back-to-back framing errors, set
+  against clear, the clear at a start, each reset alone and an access after
+  each reset (tb/README.rst). The views' LEF equals the derivative's.
+- Release 1.2.1: the bench bounds cycles a site by the multiplier count,
+  drives `test_mode` and has new generated cases. It catches the `left_ready`
+  survivor and the derivative's reachable survivors of seeds 2 and 3. The
+  default draw reaches 28 of 30 (18 of 20 in control) at both levels, and
+  coverage stays at 99.5% of lines and 98.9% of branches. The scan chains are
+  traced in the placed netlist itself, and the trace fails on a stitched
+  spare and on a bypassed flop.
+- CI adds the ECO level's patches and its `--only lock,design,bench`, 15
+  steps in all, and passed from a clean clone of af0e098 with an empty HOME
+  in 18 minutes at low priority beside release run 017.
 
-Open, each a row of signoff/pending added after the release commit
-(`mutant-m4-left-ready`, `mutants-m4-seed2`, `mutants-m4-seed3`):
-- The derivative's mutant draws of seeds 2 and 3 fail the mutant check's bar
-  (25 and 23 of 30 caught, against 26). Four survivors over the three draws
-  are reachable and are listed misses: the `left_ready` clear of the default
-  draw, which only slows the derivative to 2,892 cycles a site and which the
-  locked bench's 5,000-cycle limit does not catch, a NaN test of lane 0's
-  adder, the last bit of the reciprocal for about one significand in 8,000,
-  and the core reset synchronizer in test mode, which the bench never
-  drives. Each needs a change of the locked testbench or its cases, given in
-  tb/README.rst. The release runs use the default draw, which passes.
+Open, rows of signoff/pending added after the release commit:
+- Mutant draws below the bar of 26 of 30, listed misses with their
+  survivors in tb/README.rst: `nunki_clv` seed 3 (23) and seed 5 (25),
+  `nunki_clv_m4` seed 3 (25) and seed 5 (25). Seeds 2 and 4 pass at both
+  levels. Two survivors of `nunki_clv` seed 3 are reachable and have no test
+  yet (a multiplier's zero test at exponent 4, and a block-buffer read beside
+  a write).
+- The project's equivalence check of the ECO netlist against the patched RTL
+  ends undecided in three attempts (record 016) and again in release run 019,
+  so `make signoff-eco` exits 1 on that check alone. The sign-off's own equiv
+  and rtl checks prove that netlist.
 
-What the sign-off left out, from its notes, at both levels:
+What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
   504 for `nunki_clv`, 105 of 522 for `nunki_clv_m4`). Markers in rules that
   stock blocks break too are not judged. The SRAMs are black boxes taken as
@@ -121,8 +139,14 @@ What the sign-off left out, from its notes, at both levels:
 - SRAM paths and the IR drop and power are estimates, one set of RC rules
   serves both corners, and glitch power is left out.
 
-Known weaknesses: four mutants of the default draw survive that no test at
-the ports can reach (tb/README.rst says why for each); the four-state reset
+Known weaknesses: two mutants of each level's default draw survive, which no
+test at the ports is known to reach (tb/README.rst says why for each), and at
+the ECO level a START pending that lasts one status copy longer would pass,
+since the specification bounds it from below only; the ECO leaves the frame
+bit's old branch to the read multiplexer on M4 to M7 as a stub on its net,
+because M6 and M7 are frozen (about 28 um of wire); the digest of release
+1.2's DEF was taken from a rebuild, since release 1.2's runs kept none
+(record 016); the four-state reset
 simulation of the RTL does not see a clock gate whose enable lacks the reset,
 which only its netlist run catches; the clock-tree stage's own clock report,
 on estimated wires, reads the insertion delay about 50 ps long, so only the
@@ -132,8 +156,7 @@ which the derivative's fences correct; the insertion delay now stands 17.0 ps
 and 12.8 ps under its 350 ps limit, at an SRAM clock pin of bank 0;
 the Liberty models carry the layout tool's delays, which OpenSTA reads up to
 12 ps more optimistically on the flat block (runs/, read-back of the views);
-the scan chain trace reads a copy of the netlist without the spare cells,
-because the locked tracer counts any scan flop off a chain as a fault. The
+the bench checks test mode only through a reset and a job after it. The
 rebuild with fixed pins and spare cells cost the derivative 8.8 ps of setup
 (+45.2 to +36.4 ps, on a path inside the reciprocal that neither touches),
 while `nunki_clv` gained 10.1 ps; the hold repair itself changed no setup
@@ -148,7 +171,8 @@ SS, TT and FF and a standalone SDC per mode and corner under build/views,
 from the signed-off database and sign-off's parasitics. `make views-check` reads each back and fails on a
 difference (runs/, record views-readback). `make views-m4` and
 `make views-check-m4` do the same for the derivative under
-build/nunki_clv_m4/views. doc/integration.rst has the notes for the
+build/nunki_clv_m4/views, and `make views-eco` and `make views-check-eco`
+for the ECO level, whose check also compares its LEF with the derivative's. doc/integration.rst has the notes for the
 top-level owner, with the derivative's figures beside `nunki_clv`'s.
 
 ## Layout of the repository
@@ -163,8 +187,9 @@ top-level owner, with the derivative's figures beside `nunki_clv`'s.
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | layout and view scripts, one per stage, and the derivative's settings |
 | scripts/ | the project's own checks, the unit map and the CI script |
-| signoff/ | sign-off configurations of both levels, locked limits and pending list |
-| designs/ | the derivative's design file, which defines NUNKI_NUM_MULT as 4 |
+| signoff/ | sign-off configurations of the three levels, locked limits and pending list |
+| designs/ | the design files of the derivative, which defines NUNKI_NUM_MULT as 4, and of the ECO level, which names the patched copies |
+| eco/ | the RTL and testbench patches of the ECO level |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and steps |
 | runs/ | run table and run records |
 
@@ -173,7 +198,10 @@ top-level owner, with the derivative's figures beside `nunki_clv`'s.
 The project needs the installed `signoff` command, which is its sign-off,
 and the tools listed in tools/README.rst. Every target below builds
 `nunki_clv`. The same target with `-m4` appended (`make signoff-m4`,
-`make place-m4`) builds `nunki_clv_m4` in build/nunki_clv_m4.
+`make place-m4`) builds `nunki_clv_m4` in build/nunki_clv_m4, and with `-eco`
+appended (`make signoff-eco`, `make final-eco`) the ECO level in
+build/nunki_clv_m4_eco, from the derivative's final DEF, which it rebuilds
+first.
 
 - `make ci`: the test command, run by continuous integration in about 20
   minutes: the model's self-test, `signoff run --only
@@ -183,10 +211,12 @@ and the tools listed in tools/README.rst. Every target below builds
   the placed design, and the reset and scan simulations; then, for
   `nunki_clv_m4`, `signoff run --only lock,design,bench`, the flow through
   placement with its checks, equivalence, early sign-off and the reset and
-  scan simulations.
+  scan simulations; then the ECO level's patches and its `signoff run --only
+  lock,design,bench`.
 - `make signoff`: rebuilds to GDS and runs the whole sign-off, compared with
   runs/signoff.csv, and the project's own checks (about 50 minutes from a
-  clean checkout). `make signoff RELEASE=1` adds the release bars.
+  clean checkout). `make signoff RELEASE=1` adds the release bars and, with no
+  level named, runs every level in turn (about three hours).
 - `make signoff-record`: the same sign-off, writing its figures into
   runs/signoff.csv; run it on purpose after a change that moves them.
 - `make views`, `make views-check`: the hand-off views and their read-back.

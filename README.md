@@ -104,8 +104,9 @@ Closed:
   traced in the placed netlist itself, and the trace fails on a stitched
   spare and on a bypassed flop.
 - CI adds the ECO level's patches and its `--only lock,design,bench`, 15
-  steps in all, and passed from a clean clone of af0e098 with an empty HOME
-  in 18 minutes at low priority beside release run 017.
+  steps in all, and passed from a clean clone with an empty HOME: of af0e098
+  in 18 minutes at low priority beside release run 017, and of 3095861 alone
+  in 17 minutes.
 
 Open, rows of signoff/pending added after the release commit:
 - Mutant draws below the bar of 26 of 30, listed misses with their

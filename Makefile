@@ -16,8 +16,6 @@ SPARES_START = $(BUILD)/base/$(TOP).def
 VERIFY_NETLIST = $(BUILD)/verify/netlist/final.v
 VERIFY_PLACE_LOG = $(ECO_BASE)/place/place.log
 VERIFY_SCAN_REPORT = $(ECO_BASE)/scan/scan.rpt
-# the changed netlist descends from the base level's synthesis, whose stages guide the equivalence
-VERIFY_STAGES = $(ECO_BASE)/synth/stages
 else ifeq ($(LEVEL),nunki_clv_m4)
 NUM_MULT := 4
 BUILD ?= build/nunki_clv_m4
@@ -414,7 +412,7 @@ else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
 # equivalence, scan and reset simulations run on the changed netlist
 OWN_CHECKS := clock-report slvt-share check-busplan check-spares equivalence scan-sim reset-sim
-OWN_TESTS := test-slvt-share test-check-busplan test-check-spares
+OWN_TESTS := test-slvt-share test-check-busplan test-check-spares test-keypoints
 $(SPARES_USED): $(FINAL_DEF)
 	@test -f $@ || { echo "no list of used spares $@"; exit 1; }
 endif

@@ -116,4 +116,4 @@ reason = "AHB-Lite's HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, an
 # equivalence with the RTL
 [[retimed]]
 registers = ["u_engine.accumulate_part*"]
-reason = "with two lanes each lane's part flag is a constant that runs through a four-stage delay line without reset, which the reset flushes in four core cycles; the RTL reader folds the constant through the line while synthesis keeps its registers. The equivalence check of the placed netlist (make equivalence-m4), with registers not paired one to one, proves it equal to the RTL"
+reason = "with two lanes each lane's part flag is a constant that runs through a four-stage delay line without reset, which the reset flushes in four core cycles; the RTL reader folds the constant through the line while synthesis keeps its registers. The equivalence check of this level (make equivalence-eco), with registers not paired one to one, proves the final netlist with the change equal to the patched RTL. It reads a copy of that netlist in which the two spare flops of the change carry the names of their registers in the synthesis of the patched RTL, once the D cone of each has been proved to be its register's next state"

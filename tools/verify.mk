@@ -42,6 +42,47 @@ $(VERIFY_NETLIST): $(BUILD)/final/$(TOP).def
 	@test -f $@ || { echo "no netlist $@ after the change"; exit 1; }
 endif
 
+# A level with a metal-only change keeps the spare names of the flops that it connected, which no stage of
+# synthesis gives, so the check reads a copy of the netlist in which they take the names of their registers in
+# the patched synthesis. The map comes from the list of used spares, and each mapped flop's D cone is held to its
+# register's, by simulation and a SAT proof, before the copy is written.
+ifdef ECO_BASE
+VERIFY_KEYPOINTS := $(VERIFY)/keypoints
+VERIFY_KEYPOINT_SCRIPT := $(PYTHON) scripts/eco_keypoints.py
+VERIFY_KEYPOINT_INPUTS = --netlist $(VERIFY_NETLIST) --synth $(SYNTH_NETLIST) --top $(TOP) $(addprefix --lib ,$(VERIFY_LIBRARIES))
+VERIFY_EQUIVALENCE_NETLIST := $(VERIFY_KEYPOINTS)/renamed.v
+
+$(VERIFY_KEYPOINTS)/map.txt: $(SPARES_USED) $(VERIFY_NETLIST) $(SYNTH_NETLIST) scripts/eco_keypoints.py
+	@mkdir -p $(dir $@)
+	$(VERIFY_KEYPOINT_SCRIPT) map --used $(SPARES_USED) $(VERIFY_KEYPOINT_INPUTS) --output $@
+
+$(VERIFY_KEYPOINTS)/cones.rpt: $(VERIFY_KEYPOINTS)/map.txt
+	$(VERIFY_KEYPOINT_SCRIPT) cones --map $< $(VERIFY_KEYPOINT_INPUTS) --report $@ > $(VERIFY_KEYPOINTS)/cones.log || \
+	  { cat $(VERIFY_KEYPOINTS)/cones.log; exit 1; }
+	@grep -e '^PASS' -e '^CONES' $@
+
+$(VERIFY_EQUIVALENCE_NETLIST): $(VERIFY_KEYPOINTS)/cones.rpt
+	$(VERIFY_KEYPOINT_SCRIPT) rename --map $(VERIFY_KEYPOINTS)/map.txt --netlist $(VERIFY_NETLIST) --output $@
+
+# the cone check on the map with its registers handed on by one line, which swaps a map of two
+.PHONY: test-keypoints
+test-keypoints: $(VERIFY_KEYPOINTS)/map.txt
+	awk '!/^#/ && NF {spare[++count] = $$1; register[count] = $$2} \
+	  END {if (count < 2) exit 1; for (line = 1; line <= count; line++) print spare[line], register[line % count + 1]}' \
+	  $< > $(VERIFY_KEYPOINTS)/map_swapped.txt
+	if $(VERIFY_KEYPOINT_SCRIPT) cones --map $(VERIFY_KEYPOINTS)/map_swapped.txt $(VERIFY_KEYPOINT_INPUTS) \
+	  --report $(VERIFY_KEYPOINTS)/cones_swapped.rpt > $(VERIFY_KEYPOINTS)/cones_swapped.log; then \
+	  echo "test-keypoints FAIL: the cone check passed a swapped map"; exit 1; fi
+	@grep '^FAIL' $(VERIFY_KEYPOINTS)/cones_swapped.log
+	@[ "$$(grep -c '^FAIL cone of .* is not the next state of ' $(VERIFY_KEYPOINTS)/cones_swapped.log)" = \
+	  "$$(grep -c . $(VERIFY_KEYPOINTS)/map_swapped.txt)" ] && grep -q '^CONES FAIL 0 of ' $(VERIFY_KEYPOINTS)/cones_swapped.log || \
+	  { echo "test-keypoints FAIL: not every swapped flop was found wrong"; exit 1; }
+	@echo "test-keypoints PASS: the cone check fails on the swapped map"
+
+test-verify: test-keypoints
+endif
+VERIFY_EQUIVALENCE_NETLIST ?= $(VERIFY_NETLIST)
+
 # equivalence: the reference without scan_out, the netlist without it too, and the stages of synthesis.
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below.
@@ -76,16 +117,16 @@ cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > e
 endef
 
 # golden_x is dont_care because the reference reads past the ends of arrays, which synthesis leaves free
-eqcheck: $(VERIFY_NETLIST) $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(VERIFY)/eqcheck,$(VERIFY_NETLIST),900)
+eqcheck: $(VERIFY_EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(VERIFY)/eqcheck,$(VERIFY_EQUIVALENCE_NETLIST),900)
 	@grep -h 'Verdict' $(VERIFY)/eqcheck/run.log | sed 's/.*\] //'
 	@[ "$$(cat $(VERIFY)/eqcheck/exit)" = 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(VERIFY)/eqcheck/run.log || \
 	  { echo "eqcheck FAIL: exit $$(cat $(VERIFY)/eqcheck/exit), see $(VERIFY)/eqcheck/run.log"; exit 1; }
 	@echo "eqcheck PASS"
 
 # the gate in front of the output buffer of ahb_hresp gets the opposite function
-test-eqcheck: $(VERIFY_NETLIST) $(SYNTH_NETLIST)
-	$(VERIFY_NETLIST_SCRIPT) flip --netlist $(VERIFY_NETLIST) --port ahb_hresp --output $(VERIFY)/eqcheck_faulty.v
+test-eqcheck: $(VERIFY_EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	$(VERIFY_NETLIST_SCRIPT) flip --netlist $(VERIFY_EQUIVALENCE_NETLIST) --port ahb_hresp --output $(VERIFY)/eqcheck_faulty.v
 	$(call run_eqcheck,$(VERIFY)/eqcheck_faulty,$(VERIFY)/eqcheck_faulty.v,480)
 	@grep -h 'Verdict' $(VERIFY)/eqcheck_faulty/run.log | sed 's/.*\] //'
 	@[ "$$(cat $(VERIFY)/eqcheck_faulty/exit)" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(VERIFY)/eqcheck_faulty/run.log || \

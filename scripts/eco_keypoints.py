@@ -557,7 +557,7 @@ def patterns(names, exhaustive):
                 word |= word << period
                 period <<= 1
             values[name] = word & mask
-        return values, size, "every"
+        return values, size, "exhaustive"
     size = RANDOM_PATTERNS
     generator = random.Random(1)
     return {name: generator.getrandbits(size) for name in names}, size, "random"

@@ -24,6 +24,11 @@ else
 $(error no level $(LEVEL))
 endif
 SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS)))
+# the bench of the base levels in each level's build folder, at the level's multiplier count
+ifndef ECO_BASE
+BENCH_DIR := $(BUILD)/bench
+BENCH_DEFINES := $(if $(LEVEL_SETTINGS),-DNUNKI_NUM_MULT=$(NUM_MULT))
+endif
 SIGNOFF_OUT := build/signoff/$(LEVEL)
 PICTURE_SUFFIX := $(if $(ECO_BASE),_m4_eco,$(if $(LEVEL_SETTINGS),_m4))
 export LEVEL_SETTINGS
@@ -406,8 +411,8 @@ test-check-spares-used: $(FINAL_DEF) $(SPARES_USED)
 	@echo "the spare check fails on a used spare left off the list and passes once it is listed, as it must"
 
 ifndef ECO_BASE
-OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares
-OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares
+OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares bench-meet
+OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares test-bench-meet
 else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
 # equivalence, scan and reset simulations run on the changed netlist

@@ -517,6 +517,27 @@ def cancel_links():
     return sites
 
 
+def small_links():
+    """Identity links but for W1 and W2 of leaf L1 of plane (x, y): W1 is diag(2^20, 1, 1) and W2 has 2^-123 (biased
+    exponent 4) in the real part of entry (0, 1) and the imaginary part of entry (0, 2), so that the first product of
+    W1 W2 takes an operand b near 1e-37 and gives a normal 2^-103, which reaches the inverse words off the diagonal."""
+    words = identity_links(1)[0]
+    first = [0j] * 9
+    first[0] = 2.0 ** 20
+    first[4] = 1
+    first[8] = 1
+    words[0:9] = link_words(first)
+    second = [0j] * 9
+    second[0] = 1
+    second[1] = 2.0 ** -123
+    second[2] = 2.0 ** -123 * 1j
+    second[4] = 1
+    second[8] = 1
+    link = neighbour(1, 0, 2)
+    words[9 * link:9 * link + 9] = link_words(second)
+    return [words]
+
+
 SITE_CASES = [
     ("w12", (3, 2, 2, 1), 1.0, 4.0, "lattice", [0.1, 0.3, 1.0, 10.0]),
     ("s1", (1, 1, 1, 1), 1.7320508, 3.1415927, "lattice", [0.3, 1.0]),
@@ -534,6 +555,7 @@ SITE_CASES = [
     ("large", (1, 1, 1, 1), word_float(0x77C00000), word_float(0x78800000), "lattice", [0.3, 1.0]),
     ("overflow", (4, 1, 1, 1), 1.0, 3.0e38, "overflow", None),
     ("cancel", (3, 1, 1, 1), 1.0, 4.0, "cancel", None),
+    ("small", (1, 1, 1, 1), 1.0, 3.0, "small", None),
 ]
 
 
@@ -550,6 +572,8 @@ def write_site_case(directory, name, extents, coeff, diag, kind, disorders, seed
         links = overflow_links()
     elif kind == "cancel":
         links = cancel_links()
+    elif kind == "small":
+        links = small_links()
     else:
         links = edge_links(rng)
     coeff_word = float_word(coeff)

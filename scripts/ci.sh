@@ -36,6 +36,7 @@ verdict() {
 
 step model python3 model/test_model.py
 step function verdict build/ci/function signoff run signoff/nunki_clv.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+step meeting make bench-meet test-bench-meet
 step flow make ci-flow
 step equivalence make equivalence
 step early verdict build/ci/early signoff run signoff/nunki_clv.toml --early build/place/placed.def

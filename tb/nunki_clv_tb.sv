@@ -1098,6 +1098,12 @@ module nunki_clv_tb;
     end
   endtask
 
+  // first release of the meeting job, about 30 cycles after the earliest one whose load of block 1 meets the
+  // assembler's block writes, at two and at four multipliers
+  function automatic int unsigned meeting_release(input int unsigned multipliers);
+    return multipliers == 2 ? 3250 : 1230;
+  endfunction
+
   // inv_tready low until every slot has filled, then high
   task automatic run_backpressure();
     longint unsigned start_cycle;
@@ -1126,9 +1132,18 @@ module nunki_clv_tb;
              monitor_link[1], monitor_pivot[0], monitor_pivot[1], monitor_pivot[2], monitor_pivot[3], monitor_pivot[4],
              monitor_pivot[5]);
 
-    // then a job paced by both streams
-    run_paced(60, SITE_CYCLE_LIMIT, 300, "backpressure, paced");
+    // then a job paced by both streams with every slot behind the sink full: the engine starts each site when its
+    // links arrive and the assembler the site before it when the sink frees a slot, one cycle later in each turn, so
+    // that the assembler's field reads meet the engine's field writes at every relative cycle
+    run_paced(5, 60, SITE_CYCLE_LIMIT, 300, 1, "backpressure, paced");
     check_monitors(1'b1, "backpressure, paced");
+
+    // three sites in flight, so that the assembler starts each site when its links arrive, and the sink's release
+    // moves 100 cycles a turn across the assembler's block writes, which the factor unit's load of block 1 then meets
+    if (!$test$plusargs("no_meeting")) begin
+      run_paced(3, 4, SITE_CYCLE_LIMIT, meeting_release(num_mult), 100, "backpressure, meeting");
+      check_monitors(1'b1, "backpressure, meeting");
+    end
   endtask
 
   // site n of a job made of the loaded case's sites in turn
@@ -1140,34 +1155,34 @@ module nunki_clv_tb;
                   site == sites - 1 && beat == LINK_BEATS - 1);
   endtask
 
-  // the source and the sink take turns, one site each per period, with every slot behind the sink full: the engine
-  // starts each site when its links arrive and the assembler the site before it when the sink frees a slot, one cycle
-  // later in each turn, so that the assembler's field reads meet the engine's field writes at every relative cycle
-  task automatic run_paced(input int unsigned turns, input int unsigned period, input int unsigned release_delay,
-                           input string label);
+  // the source and the sink take turns, one site each per period, after the first sites have filled the slots behind
+  // the sink, and the sink's release moves by a step each turn
+  task automatic run_paced(input int unsigned filled, input int unsigned turns, input int unsigned period,
+                           input int unsigned release_delay, input int unsigned release_step, input string label);
     int unsigned sites;
     longint unsigned turn_start;
-    sites = 5 + turns;
+    sites = filled + turns;
     sink.restart(0);
     for (int unsigned site = 0; site < sites; site++)
       for (int unsigned beat = 0; beat < INVERSE_BEATS; beat++)
         sink.push(case_expect[(site % case_sites) * INVERSE_BEATS + beat]);
     sink.beat_limit = 0;
     sink.limited = 1'b1;
-    for (int unsigned site = 0; site < 5; site++)
+    for (int unsigned site = 0; site < filled; site++)
       queue_site(site, sites);
     configure(line_extents(sites));
     start_job();
 
-    // five sites fill the output and block slots and the assembler's field slot
-    wait_core(5 * SITE_CYCLE_LIMIT + 2000);
+    // five sites fill the output and block slots and the assembler's field slot, three only the output slots and one
+    // block slot
+    wait_core(filled * period + 2000);
     if (sink.beats != 0 || inv_tvalid !== 1'b1)
       fail($sformatf("%s: no inverse beat waiting at the port", label));
 
     for (int unsigned turn = 0; turn < turns; turn++) begin
       turn_start = core_cycle;
-      queue_site(5 + turn, sites);
-      while (core_cycle < turn_start + release_delay + turn)
+      queue_site(filled + turn, sites);
+      while (core_cycle < turn_start + release_delay + release_step * turn)
         @(posedge core_clk);
       sink.beat_limit = INVERSE_BEATS * (turn + 1);
       while (core_cycle < turn_start + period)
@@ -1224,6 +1239,8 @@ module nunki_clv_tb;
     run_job(case_sites, case_extents, "edge, overflow");
     load_case("cancel");
     run_job(case_sites, case_extents, "edge, cancel");
+    load_case("small");
+    run_job(case_sites, case_extents, "edge, small");
   endtask
 
   // run selection

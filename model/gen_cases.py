@@ -538,6 +538,27 @@ def small_links():
     return [words]
 
 
+def zero_sign_links():
+    """Identity links but for U_y(x) = diag(1, 1, -1), and U_y(x + z) and U_z(x) with zeros of both signs, so that
+    entry (2, 0) of leaf L1 of plane (y, z) has a real part of -0 and that of the other leaves +0. The leaf sum and
+    S_20 - S_02 are then +0 only if the engine's accumulator gives -0 + +0 the sign +0, and the sign reaches
+    four words of block 1 of the inverse."""
+    words = identity_links(1)[0]
+    negative_zero = 1 << 31
+    changes = {
+        (neighbour(1, 0, 0), 8): 0xBF800000,
+        (neighbour(1, 2, 2), 1): negative_zero << 32,
+        (neighbour(1, 2, 2), 4): (negative_zero << 32) | ONE,
+        (neighbour(1, 2, 2), 7): negative_zero << 32,
+        (neighbour(2, 0, 0), 0): (negative_zero << 32) | ONE | negative_zero,
+        (neighbour(2, 0, 0), 1): (negative_zero << 32) | negative_zero,
+        (neighbour(2, 0, 0), 2): (negative_zero << 32) | negative_zero,
+    }
+    for (link, entry), value in changes.items():
+        words[9 * link + entry] = value
+    return [words]
+
+
 SITE_CASES = [
     ("w12", (3, 2, 2, 1), 1.0, 4.0, "lattice", [0.1, 0.3, 1.0, 10.0]),
     ("s1", (1, 1, 1, 1), 1.7320508, 3.1415927, "lattice", [0.3, 1.0]),
@@ -556,6 +577,8 @@ SITE_CASES = [
     ("overflow", (4, 1, 1, 1), 1.0, 3.0e38, "overflow", None),
     ("cancel", (3, 1, 1, 1), 1.0, 4.0, "cancel", None),
     ("small", (1, 1, 1, 1), 1.0, 3.0, "small", None),
+    # a leaf sum of -0 and +0 off the diagonal, with dg < 0
+    ("zeros", (1, 1, 1, 1), 1.0, -3.0, "zeros", None),
 ]
 
 
@@ -574,6 +597,8 @@ def write_site_case(directory, name, extents, coeff, diag, kind, disorders, seed
         links = cancel_links()
     elif kind == "small":
         links = small_links()
+    elif kind == "zeros":
+        links = zero_sign_links()
     else:
         links = edge_links(rng)
     coeff_word = float_word(coeff)

@@ -707,6 +707,10 @@ module nunki_clv_tb;
       reg_expect(REG_STATUS, STATUS_DONE, {"short, after ", names[job]});
       reg_expect(REG_COEFF, case_coeff, {"short, after ", names[job]});
     end
+
+    // a leaf sum of -0 and +0 whose sign reaches the inverse
+    load_case("zeros");
+    run_job(case_sites, case_extents, "short, zeros");
   endtask
 
   task automatic run_regs();
@@ -839,6 +843,36 @@ module nunki_clv_tb;
     reg_expect(REG_STATUS, STATUS_DONE, "after the job");
   endtask
 
+  // five sites of a job of 4,100 sites, then a core reset. The fetch count passes 4,099 after the first site, and a
+  // count that dropped bit 12 there would end the fetch after site 3.
+  task automatic long_job_head();
+    logic [31:0] status;
+    longint unsigned limit;
+
+    load_case("w12");
+    for (int unsigned site = 0; site < 5; site++)
+      queue_site(site, 4100);
+    queue_expect(0, 5);
+    configure({8'd1, 8'd1, 8'd41, 8'd100});
+    start_job();
+    limit = core_cycle + 5 * 2 * SITE_CYCLE_LIMIT + 20000;
+    while (sink.outstanding() > 0) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("core_reset: %0d inverse beats of the first five sites of 4,100 never came", sink.outstanding()));
+    end
+    if (sink.errors != 0)
+      fail($sformatf("core_reset: %0d inverse beats of the job of 4,100 sites differ from the model", sink.errors));
+    wait_fabric(20);
+    reg_expect(REG_SITES_DONE, 32'd5, "core_reset: five sites of 4,100");
+    reg_expect(REG_STATUS, STATUS_BUSY, "core_reset: five sites of 4,100");
+
+    core_reset_pulse(0.05);
+    abandon_job(0);
+    wait_status(STATUS_CORE_RESET | STATUS_BUSY | STATUS_PENDING | STATUS_DONE, 32'd0, 50,
+                "core_reset: after the job of 4,100 sites", status);
+  endtask
+
   // core resets in mid-traffic at several phases of the core cycle, each followed by a restart from site 0
   task automatic run_core_reset();
     realtime phase;
@@ -846,6 +880,7 @@ module nunki_clv_tb;
     logic [31:0] read_data;
     logic error;
 
+    long_job_head();
     load_case("w12");
     queue_links(0, case_sites, 0);
     queue_expect(0, case_sites);
@@ -1016,6 +1051,74 @@ module nunki_clv_tb;
     run_job(1, line_extents(1), "both_reset, job after test mode");
   endtask
 
+  // START taken just before a fabric reset, at each core cycle of two rounds of the status crossing, then EXTENTS at
+  // the seventh fabric edge after release and START at the tenth. The job of the first START runs, so the second must
+  // get ERROR or be refused as busy. A core half of the crossings left out of the fabric reset keeps a status copy
+  // taken before the first START and lets the second one through.
+  task automatic start_after_fabric_reset();
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic [31:0] error_bits;
+    logic first_error;
+    logic second_error;
+    logic error;
+    int unsigned tags [0:3];
+    realtime address_time;
+    realtime rise;
+    realtime release_edge;
+    string label;
+
+    for (int delay = 0; delay < 32; delay++) begin
+      label = $sformatf("cdc_reset, START after a fabric reset, delay %0d", delay);
+      configure(line_extents(1));
+      wait_core(delay);
+
+      // fabric_rst_n falls 3.844 ns before the rising edge that samples START
+      @(negedge fabric_clk);
+      fork
+        begin
+          #1.711;
+          fabric_reset_pin_low();
+          #20.0;
+          fabric_rst_n = 1'b1;
+          rise = $realtime;
+        end
+        begin
+          @(negedge fabric_clk);
+          ahb.post(1'b1, REG_START, 32'd1, 3'd2, CHECK_NONE, 32'd0, 32'd0, label, tags[0]);
+          ahb.collect(tags[0], read_data, first_error, address_time);
+          if (!first_error)
+            job_opened();
+        end
+      join
+
+      release_edge = FABRIC_FIRST_EDGE + FABRIC_PERIOD * $ceil((rise - FABRIC_FIRST_EDGE) / FABRIC_PERIOD + 0.0001);
+      #(release_edge + RELEASE_EDGES * FABRIC_PERIOD - 3.333 - $realtime);
+      ahb.post(1'b1, REG_EXTENTS, line_extents(1), 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[0]);
+      ahb.post(1'b0, REG_CONFIG, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[1]);
+      ahb.post(1'b0, REG_CONFIG, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[2]);
+      ahb.post(1'b1, REG_START, 32'd1, 3'd2, CHECK_NONE, 32'd0, 32'd0, label, tags[3]);
+      for (int index = 0; index < 3; index++)
+        ahb.collect(tags[index], read_data, error, address_time);
+      ahb.collect(tags[3], read_data, second_error, address_time);
+      if (address_time < release_edge + 9 * FABRIC_PERIOD - 0.01 || address_time > release_edge + 9 * FABRIC_PERIOD + 0.01)
+        fail($sformatf("%s: START sampled at %.3f ns, not at the tenth edge after %.3f ns", label, address_time, rise));
+      reg_read(REG_ERROR, error_bits);
+      wait_fabric(20);
+      reg_read(REG_STATUS, status);
+      if (first_error)
+        fail($sformatf("%s: START 3.8 ns after fabric_rst_n fell got ERROR", label));
+      if (!second_error && (error_bits & ERROR_BUSY) == 0 || (status & STATUS_PENDING) != 0)
+        fail($sformatf("%s: START taken while the job runs, ERROR %h, STATUS %h", label, error_bits, status));
+
+      // the job is dropped by a core reset
+      reg_write(REG_ERROR, ERROR_BUSY, "clear");
+      core_reset_pulse(0.05);
+      abandon_job(0);
+      wait_status(STATUS_CORE_RESET | STATUS_BUSY | STATUS_PENDING | STATUS_DONE, 32'd0, 50, label, status);
+    end
+  endtask
+
   // a reset of either domain at each cycle of the start crossing's handshake, each followed by a job that must work
   task automatic run_cdc_reset();
     logic [31:0] status;
@@ -1030,6 +1133,7 @@ module nunki_clv_tb;
     realtime fall;
     realtime lead;
 
+    start_after_fabric_reset();
     round = 0;
     for (int side = 0; side < 2; side++) begin
       fabric_side = side == 0;

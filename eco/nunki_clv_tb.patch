@@ -1,14 +1,14 @@
 --- a/tb/nunki_clv_tb.sv
 +++ b/tb/nunki_clv_tb.sv
-@@ -907,6 +907,7 @@
+@@ -965,6 +965,7 @@
      queue_expect(0, 1);
-     start_job();
-     finish_job(1, 32'd0, "core_reset, restarted job");
+     finish_job(1, 32'd0, "core_reset, job after a late reset");
+     check_monitors(1'b0, "core_reset, job after a late reset");
 +    core_reset_frame("core_reset, FRAME");
    endtask
  
    task automatic run_fabric_reset();
-@@ -952,6 +953,14 @@
+@@ -1010,6 +1011,14 @@
      reg_expect(REG_ERROR, ERROR_CONFIG, "fabric_reset: START after release");
      reg_write(REG_ERROR, ERROR_CONFIG, "clear");
  
@@ -23,7 +23,7 @@
      load_case("s1");
      run_job(1, case_extents, "fabric_reset, job after the resets");
    endtask
-@@ -1180,8 +1189,298 @@
+@@ -1331,8 +1340,298 @@
      finish_job(sites, 32'd0, label);
    endtask
  
@@ -323,7 +323,7 @@
    task automatic run_framing();
      logic [31:0] status;
      int unsigned early_last;
-@@ -1204,9 +1503,9 @@
+@@ -1355,9 +1654,9 @@
        wait_status(STATUS_BUSY | STATUS_PENDING, STATUS_BUSY, 50, "framing: job running", status);
        reg_expect(REG_ERROR, 32'd0, $sformatf("framing: FRAME after the start of job %0d", job));
        finish_job(1, job < 3 ? ERROR_FRAME : 32'd0, $sformatf("framing, job %0d", job));
@@ -335,7 +335,7 @@
    endtask
  
    task automatic run_edge();
-@@ -1252,7 +1551,7 @@
+@@ -1407,7 +1706,7 @@
        "both_reset": watchdog_ns = 80000.0;
        "cdc_reset": watchdog_ns = 800000.0;
        "backpressure": watchdog_ns = 600000.0;

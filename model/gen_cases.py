@@ -559,6 +559,23 @@ def zero_sign_links():
     return [words]
 
 
+def zero_pivot_links():
+    """Identity links but for U_y(x + x), which makes leaf L1 of plane (x, y) upper triangular. With c = 1 and dg = 3
+    rows 3 and 4 of each block form the singular minor [[1, 1], [1, 1]], so that pivot 4 is exactly zero and its
+    reciprocal infinite. Multiplier 1 then scales the imaginary part 1 of entry (5, 4) by infinity, pivot 5 is -inf
+    and the last diagonal word of each block is -0, while every other inverse word is NaN."""
+    words = identity_links(1)[0]
+    leaf = [0j] * 9
+    leaf[0] = 1 - 8j
+    leaf[1] = 8j
+    leaf[4] = 1 - 8j
+    leaf[5] = 8 + 8j
+    leaf[8] = 1 + 16j
+    link = neighbour(1, 0, 2)
+    words[9 * link:9 * link + 9] = link_words(leaf)
+    return [words]
+
+
 SITE_CASES = [
     ("w12", (3, 2, 2, 1), 1.0, 4.0, "lattice", [0.1, 0.3, 1.0, 10.0]),
     ("s1", (1, 1, 1, 1), 1.7320508, 3.1415927, "lattice", [0.3, 1.0]),
@@ -579,6 +596,7 @@ SITE_CASES = [
     ("small", (1, 1, 1, 1), 1.0, 3.0, "small", None),
     # a leaf sum of -0 and +0 off the diagonal, with dg < 0
     ("zeros", (1, 1, 1, 1), 1.0, -3.0, "zeros", None),
+    ("pivot", (1, 1, 1, 1), 1.0, 3.0, "pivot", None),
 ]
 
 
@@ -599,6 +617,8 @@ def write_site_case(directory, name, extents, coeff, diag, kind, disorders, seed
         links = small_links()
     elif kind == "zeros":
         links = zero_sign_links()
+    elif kind == "pivot":
+        links = zero_pivot_links()
     else:
         links = edge_links(rng)
     coeff_word = float_word(coeff)

@@ -873,9 +873,15 @@ module nunki_clv_tb;
                 "core_reset: after the job of 4,100 sites", status);
   endtask
 
+  // core cycles from START of a one-site job to a reset that falls among the last pivots of its factorization
+  function automatic int unsigned late_reset_delay(input int unsigned multipliers);
+    return multipliers == 4 ? 2872 : 4816;
+  endfunction
+
   // core resets in mid-traffic at several phases of the core cycle, each followed by a restart from site 0
   task automatic run_core_reset();
     realtime phase;
+    longint unsigned begin_cycle;
     logic [31:0] status;
     logic [31:0] read_data;
     logic error;
@@ -942,6 +948,23 @@ module nunki_clv_tb;
     queue_expect(0, 1);
     start_job();
     finish_job(1, 32'd0, "core_reset, restarted job");
+
+    // a reset late in the factorization and a restart at once, so that the new job's configuration meets the
+    // pivots of the abandoned site, whose unit the reset must have stopped
+    check_config_register();
+    queue_links(0, 1, 0);
+    queue_expect(0, 1);
+    start_job();
+    begin_cycle = core_cycle;
+    while (core_cycle < begin_cycle + late_reset_delay(num_mult))
+      @(posedge core_clk);
+    core_reset_pulse(0.30);
+    abandon_job(0);
+    start_until_taken("core_reset, late reset");
+    queue_links(0, 1, 0);
+    queue_expect(0, 1);
+    finish_job(1, 32'd0, "core_reset, job after a late reset");
+    check_monitors(1'b0, "core_reset, job after a late reset");
   endtask
 
   task automatic run_fabric_reset();
@@ -1226,8 +1249,17 @@ module nunki_clv_tb;
       @(posedge core_clk);
     if (sink.beats != 0 || inv_tvalid !== 1'b1)
       fail("backpressure: no inverse beat waiting at the port");
+
+    // one site out and two site times closed, so that the engine runs two sites ahead of the freed field slot and
+    // must wait before site 7 writes its first plane into the slot that still holds the unread field of site 5
+    sink.limited = 1'b1;
+    sink.beat_limit = INVERSE_BEATS;
     sink.hold = 1'b0;
     release_cycle = sink.cycle;
+    wait_core(2 * site_cycle_limit(num_mult));
+    if (sink.beats != INVERSE_BEATS)
+      fail($sformatf("backpressure: %0d inverse beats taken in the one-site release", sink.beats));
+    sink.limited = 1'b0;
     finish_job(8, 32'd0, "backpressure");
     for (int site = 0; site < 8; site++)
       $display("backpressure: site %0d ends %0d cycles after inv_tready rose", site, sink.site_end_cycle[site] - release_cycle);
@@ -1345,6 +1377,8 @@ module nunki_clv_tb;
     run_job(case_sites, case_extents, "edge, cancel");
     load_case("small");
     run_job(case_sites, case_extents, "edge, small");
+    load_case("pivot");
+    run_job(case_sites, case_extents, "edge, pivot");
   endtask
 
   // run selection

@@ -134,9 +134,11 @@ below names its fix and the test or run that covers it. The bench tests of
 E1 and E3 run on the patched RTL in every bench check of the level
 (tb/README.rst, section Level nunki_clv_m4_eco). The sign-off and the project's
 checks named for E2, E4 and E5 passed in the level's recording run and its
-release run (runs/, records 016 and 017), except the project's own
-equivalence check, which ended undecided; the sign-off's equiv and rtl checks
-prove the netlist there.
+release runs (runs/, records 016, 017 and 020). The project's own
+equivalence check ended undecided in records 016 and 017, while the
+sign-off's equiv and rtl checks proved the netlist. It decides since release
+1.3.1, which maps the two spare flops to their registers in the patched
+synthesis (record 020).
 
 .. list-table::
    :header-rows: 1

@@ -176,7 +176,8 @@ both resets named (840 s); a fourth with only moved registers searched found
 that they are not moved registers. The two new flops keep their spare names,
 which no stage of synthesis gives. signoff's equiv (against a synthesis of
 the patched RTL) and rtl (against the patched RTL) prove the netlist in this
-run. The miss is listed.
+run. The miss is listed. Record 020 closes it with a fifth attempt of
+another kind, a key-point map of the two spare flops.
 
 .. image:: ../doc/layout_frame_eco.png
 

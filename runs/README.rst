@@ -6,6 +6,14 @@ something. Slack is at the SS corner in the ``func`` mode with 5% OCV and the
 33 ps setup uncertainty, in ps, from the stage named. A record of each run
 with a name stands beside this file.
 
+Two digest files stand here too, both written by ``sha256sum``.
+``nunki_clv_m4_release_1.2.sha256`` holds the derivative's final DEF of a
+rebuild of release 1.2, which the ECO level checks before it starts (record
+016). ``release_1.3.sha256`` holds the synthesized netlists, final DEFs and
+final netlists of all three levels from the clean clone of release 1.3
+(record 017), and later releases are held to it with ``sha256sum -c`` in
+build/ (record 020).
+
 .. list-table::
    :header-rows: 1
 
@@ -209,3 +217,63 @@ with a name stands beside this file.
      - 0 (router and deck, 105 of 522 windows)
      - 14,063
      - 017-release.rst
+   * - 020 release 1.3.1 candidate, ``nunki_clv_m4_eco``
+     - 6ecd5f3 (clean clone)
+     - ECO, GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass, equivalence included
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 020-release.rst
+   * - 021 release 1.3.1 candidate, ``nunki_clv_m4``
+     - 6ecd5f3 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 020-release.rst
+   * - 022 release 1.3.1 candidate, ``nunki_clv``
+     - 6ecd5f3 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,434
+     - 020-release.rst
+   * - 023 release 1.3.1, ``nunki_clv_m4_eco``
+     - 0419111 (clean clone)
+     - ECO, GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass, equivalence included
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 020-release.rst
+   * - 024 release 1.3.1, ``nunki_clv_m4``
+     - 0419111 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 020-release.rst
+   * - 025 release 1.3.1, ``nunki_clv``
+     - 0419111 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,434
+     - 020-release.rst

@@ -27,48 +27,47 @@ change in metal alone: ERROR.FRAME clears on a write of 1, built from eight
 spare cells in the southwest corner (doc/layout_frame_eco.png shows the
 changed nets).
 
-**Release 1.3 is commit db9e6a1**, and **release 1.2.1 is commit e473ae5**.
-Release 1.2.1 strengthens the testbench alone: RTL, flow and layouts are
-release 1.2's. Release 1.3 adds the ECO level. In a clean clone of af0e098,
-`make signoff RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF
-PASS at `nunki_clv_m4` and `nunki_clv` with the project's own checks (runs 017
-and 018), but stopped the ECO level before its sign-off for a missing make
-rule. Commit db9e6a1 adds that rule, which touches the ECO level alone, and
-`make signoff-eco RELEASE=1` in the same clone, fast-forwarded, rebuilt the
-ECO level from the derivative's final DEF, whose digest it checked
-(run 019, SIGNOFF PASS, 30 checks passed with the lock, [frozen] and record 30 of 30). Record 017 has the runs. The base levels' netlists and
-final DEFs in that clone are byte-identical to release 1.2's builds, so runs
-017 and 018 stand for both releases.
+**Release 1.3.1 is commit 0419111.** It adds bench tests for the mutant
+survivors that a test at the ports reaches, and lets the project's
+equivalence check decide the ECO netlist through a key-point map of its two
+spare flops. RTL, constraints, flow and layouts are release 1.3's. In a clean
+clone of 0419111 with build/ empty, `make signoff RELEASE=1` rebuilt every
+level from synthesis and gave SIGNOFF PASS at all three levels (runs 023, 024
+and 025), and the project's own checks passed at every level, the ECO level's
+equivalence check included. The synthesized netlists, final DEFs and final
+netlists of all three levels are byte-identical to release 1.3's
+(runs/release_1.3.sha256). Record 020 has the runs.
 
-Releases 1.2 (412f2f2), 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own
-commits, and no later commit rewrites history.
+Releases 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2), 1.1 (e1dd0d6) and
+1.0 (7ba679a) build from their own commits, and no later commit rewrites
+history.
 
 ## Targets and results
 
-Runs 017, 018 and 019 are the release sign-offs of `nunki_clv_m4`,
-`nunki_clv` and `nunki_clv_m4_eco` in record 017; "its build" means the project's
+Runs 024, 025 and 023 are the release sign-offs of `nunki_clv_m4`,
+`nunki_clv` and `nunki_clv_m4_eco` in record 020; "its build" means the project's
 own scripts on the build that the run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 018) | +36.4 ps (run 017) | +36.4 ps (run 019) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 018) | +13.4 ps at FF (run 017) | +13.4 ps at FF (run 019); new paths +37.6 ps at FF (record 016) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 025) | +36.4 ps (run 024) | +36.4 ps (run 023) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 025) | +13.4 ps at FF (run 024) | +13.4 ps at FF (run 023); new paths +37.6 ps at FF (record 016) |
 | clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) |
 | insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) |
 | port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) |
 | SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 018) | 1.25% VDD, 1.00% VSS, estimates (run 017) | 1.25% VDD, 1.00% VSS, estimates (run 019) |
-| link read, both banks | at most 6 cycles | 4 (run 018) | 4 (run 017) | 4 (run 019) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 018) | 14, row 5: 9 (run 017) | 14, row 5: 9 (run 019) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 018) | 2,457 (run 017) | 2,457 (run 019) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 018) | 4; 9,828 (run 017) | 4; 9,828 (run 019) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 018) | 76,558 (run 017) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 019) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 018) | 51.7%, 1.592; die 281.124 x 178.200 um (run 017) | the derivative's (run 019) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 019) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 025) | 1.25% VDD, 1.00% VSS, estimates (run 024) | 1.25% VDD, 1.00% VSS, estimates (run 023) |
+| link read, both banks | at most 6 cycles | 4 (run 025) | 4 (run 024) | 4 (run 023) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 025) | 14, row 5: 9 (run 024) | 14, row 5: 9 (run 023) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 025) | 2,457 (run 024) | 2,457 (run 023) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 025) | 4; 9,828 (run 024) | 4; 9,828 (run 023) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 025) | 76,558 (run 024) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 023) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 025) | 51.7%, 1.592; die 281.124 x 178.200 um (run 024) | the derivative's (run 023) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 023) |
 | spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 018) | 28 and 18; 99.5%, 98.9% (run 017) | 28 and 18; 99.5%, 98.9% (run 019) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 025) | 28 and 18; 99.5%, 98.9% (run 024) | 28 and 18; 99.5%, 98.9% (run 023) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 018) | 72.8 mW, estimate (run 017) | 72.8 mW, estimate (run 019) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 025) | 72.8 mW, estimate (run 024) | 72.8 mW, estimate (run 023) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -81,44 +80,42 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
-- Releases 1.2.1 and 1.3, record 017: the release sign-off gave SIGNOFF PASS
-  at all three levels in a clean clone (runs 017, 018 and 019), with the lock
-  and every recorded figure among the passed checks. The project's own scripts passed at the two base
-  levels (clock report, utilization, SLVT share, bus plan, floorplan, pins,
-  scan settings, spare cells), and at the ECO level all but the equivalence
-  check passed (clock report, SLVT share, bus plan, spare check with its list
-  of used spares, scan shift and four-state reset simulations on the changed
-  netlist).
+- Release 1.3.1, record 020: the release sign-off gave SIGNOFF PASS at all
+  three levels in a clean clone (runs 023, 024 and 025), with the lock and
+  every recorded figure among the passed checks. The project's own scripts
+  passed at the two base levels (clock report, utilization, SLVT share, bus
+  plan, floorplan, pins, scan settings, spare cells, and the block buffer's
+  meeting count) and at the ECO level (clock report, SLVT share, bus plan,
+  spare check with its list of used spares, equivalence, scan shift and
+  four-state reset simulations on the changed netlist).
+- The equivalence check of the ECO netlist against the patched RTL decides,
+  EQUIVALENT in about 25 s, where the earlier attempts ended undecided after
+  750 to 840 s. It reads a copy of the netlist in which the two spare flops
+  carry the names of their registers in the patched synthesis, once each
+  flop's D cone has been held to its register's next state by simulation and
+  a SAT proof (record 020).
+- The bench catches every mutant survivor that a test at the ports was found
+  to reach: seed 3's zero test at exponent 4 (case `small`) and block-buffer
+  read beside a write (a paced job whose meetings an own monitor run counts,
+  10 at both levels), seed 5's site count above 4,096, first status copy
+  after a fabric reset and sign of a zero sum (case `zeros`), and seed 2's
+  infinite reciprocal of a zero pivot (case `pivot`), factor unit left
+  running by a core reset and field slot overrun. Every other survivor has a
+  reason in tb/README.rst. The bench keeps its twelve runs, about 4 s in
+  Verilator on the RTL.
 - The FRAME change (record 016): eight spare cells of group `spare_r0c0` and
   two moved pins of one read-multiplexer cell, no cell added, removed, moved
   or resized, fill included; V5 to M9, pins, outline and clock tree
-  unchanged; 17 nets rerouted, exactly the nets that the change connects. The
-  patched bench tests the write-back loop, back-to-back framing errors, set
-  against clear, the clear at a start, each reset alone and an access after
-  each reset (tb/README.rst). The views' LEF equals the derivative's.
-- Release 1.2.1: the bench bounds cycles a site by the multiplier count,
-  drives `test_mode` and has new generated cases. It catches the `left_ready`
-  survivor and the derivative's reachable survivors of seeds 2 and 3. The
-  default draw reaches 28 of 30 (18 of 20 in control) at both levels, and
-  coverage stays at 99.5% of lines and 98.9% of branches. The scan chains are
-  traced in the placed netlist itself, and the trace fails on a stitched
-  spare and on a bypassed flop.
-- CI adds the ECO level's patches and its `--only lock,design,bench`, 15
-  steps in all, and passed from a clean clone with an empty HOME: of af0e098
-  in 18 minutes at low priority beside release run 017, and of 3095861 alone
-  in 17 minutes.
+  unchanged; 17 nets rerouted, exactly the nets that the change connects.
+- CI, 16 steps with the meeting count, passed from a clean clone with an
+  empty HOME, in 17 minutes for 0419111 and 15 for 6ecd5f3 (record 020).
 
 Open, rows of signoff/pending added after the release commit:
-- Mutant draws below the bar of 26 of 30, listed misses with their
-  survivors in tb/README.rst: `nunki_clv` seed 3 (23) and seed 5 (25),
-  `nunki_clv_m4` seed 3 (25) and seed 5 (25). Seeds 2 and 4 pass at both
-  levels. Two survivors of `nunki_clv` seed 3 are reachable and have no test
-  yet (a multiplier's zero test at exponent 4, and a block-buffer read beside
-  a write).
-- The project's equivalence check of the ECO netlist against the patched RTL
-  ends undecided in three attempts (record 016) and again in release run 019,
-  so `make signoff-eco` exits 1 on that check alone. The sign-off's own equiv
-  and rtl checks prove that netlist.
+- Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
+  and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
+  judged unreachable at the ports in tb/README.rst. The default draw and
+  seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
+  level (record 020).
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
@@ -141,7 +138,12 @@ What the sign-off left out, from its notes, at every level:
   serves both corners, and glitch power is left out.
 
 Known weaknesses: two mutants of each level's default draw survive, which no
-test at the ports is known to reach (tb/README.rst says why for each), and at
+test at the ports is known to reach (tb/README.rst says why for each); two
+new tests hang on fixed cycle offsets per multiplier count, the paced job that
+makes the block buffer's read meet a write (the meeting count fails if it
+stops doing so) and the core reset late in the factorization, which no own
+check watches, so a change of the factor unit's schedule or of the start
+crossing needs new offsets; and at
 the ECO level a START pending that lasts one status copy longer would pass,
 since the specification bounds it from below only; the ECO leaves the frame
 bit's old branch to the read multiplexer on M4 to M7 as a stub on its net,
@@ -180,7 +182,7 @@ top-level owner, with the derivative's figures beside `nunki_clv`'s.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, sign-off excerpt |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 025, 024 and 023 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |
@@ -206,7 +208,8 @@ first.
 
 - `make ci`: the test command, run by continuous integration in about 20
   minutes: the model's self-test, `signoff run --only
-  lock,design,bench,coverage,mutants`, the flow through placement with its
+  lock,design,bench,coverage,mutants`, the block buffer's meeting count and
+  its test, the flow through placement with its
   checks of constraints, macros and supplies and of the floorplan and scan
   settings, equivalence of the placed netlist with the RTL, early sign-off of
   the placed design, and the reset and scan simulations; then, for
@@ -224,5 +227,8 @@ first.
 - `make unit-map`, `make unit-sizes`: the placed cells and the synthesized
   cells by unit.
 - `make -f tb/bench.mk bench`: the twelve bench runs in Verilator.
+- `make bench-meet`, `make test-bench-meet`: the backpressure run with a
+  monitor inside the design that counts the block buffer's read-write
+  meetings, and its test on a run without them.
 - `make place`, `make route`, `make gds`: the flow to a stage, under build/.
 - `python3 model/gen_cases.py`: regenerates tests/cases.

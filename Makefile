@@ -30,6 +30,12 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_DEFINES := $(if $(LEVEL_SETTINGS),-DNUNKI_NUM_MULT=$(NUM_MULT))
 endif
 SIGNOFF_OUT := build/signoff/$(LEVEL)
+# the level's core period in mode func, at which sign-off runs the bench and the project's own simulations run too,
+# and its period in mode shift, from the level's sign-off configuration; read once, when first used
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+LEVEL_PERIOD_NS = $(eval LEVEL_PERIOD_NS := $(shell $(PYTHON) scripts/level_clock.py $(LEVEL_CONFIG) func))$(LEVEL_PERIOD_NS)
+SHIFT_PERIOD_NS = $(eval SHIFT_PERIOD_NS := $(shell $(PYTHON) scripts/level_clock.py $(LEVEL_CONFIG) shift))$(SHIFT_PERIOD_NS)
+BENCH_LEVEL_CONFIG := $(LEVEL_CONFIG)
 PICTURE_SUFFIX := $(if $(ECO_BASE),_m4_eco,$(if $(LEVEL_SETTINGS),_m4))
 export LEVEL_SETTINGS
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/platform.tcl
@@ -243,11 +249,29 @@ $(BUILD)/patched/inputs.sha: FORCE
 $(RTL) &: $(BUILD)/patched/inputs.sha
 	rm -rf $(BUILD)/rtl $(BUILD)/tb
 	cp -r rtl tb $(BUILD)/
-	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < eco/nunki_regs.patch
-	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < eco/nunki_clv_tb.patch
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_regs.patch
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_clv_tb.patch
 	touch $(RTL)
 
 eco-patches: $(RTL)
+
+# the patches apply with no fuzz, so a hunk whose context has moved stops the build: shown on a copy of the bench
+# with one line added inside the context of the bench patch's first hunk
+ECO_PATCH_TEST := $(BUILD)/patch_test
+.PHONY: test-eco-patches
+test-eco-patches:
+	rm -rf $(ECO_PATCH_TEST) && mkdir -p $(ECO_PATCH_TEST)/tb
+	cp tb/nunki_clv_tb.sv $(ECO_PATCH_TEST)/tb/
+	line=$$(sed -n '0,/^@@ -\([0-9]*\),.*/s//\1/p' eco/nunki_clv_tb.patch); \
+	sed -i "$$((line + 1))a\\    // a line added inside the hunk's context" $(ECO_PATCH_TEST)/tb/nunki_clv_tb.sv
+	@if patch -d $(ECO_PATCH_TEST) -p1 -s --no-backup-if-mismatch --fuzz=0 --dry-run < eco/nunki_clv_tb.patch \
+	    > $(ECO_PATCH_TEST)/moved.log 2>&1; then \
+	  echo "FAIL test-eco-patches: the bench patch applied to a bench whose hunk context moved"; exit 1; fi
+	@grep -q "FAILED" $(ECO_PATCH_TEST)/moved.log || { cat $(ECO_PATCH_TEST)/moved.log; echo "FAIL test-eco-patches: no failed hunk reported"; exit 1; }
+	@cp tb/nunki_clv_tb.sv $(ECO_PATCH_TEST)/tb/
+	@patch -d $(ECO_PATCH_TEST) -p1 -s --no-backup-if-mismatch --fuzz=0 --dry-run < eco/nunki_clv_tb.patch || \
+	  { echo "FAIL test-eco-patches: the bench patch does not apply to the bench with no fuzz"; exit 1; }
+	@echo "PASS test-eco-patches: the bench patch applies with no fuzz and fails once a hunk's context moves ($$(grep -c FAILED $(ECO_PATCH_TEST)/moved.log) hunk failed)"
 
 # synthesis hashes the patched copies, so they come first
 $(BUILD)/synth/inputs.sha: $(RTL)
@@ -411,18 +435,44 @@ test-check-spares-used: $(FINAL_DEF) $(SPARES_USED)
 	@echo "the spare check fails on a used spare left off the list and passes once it is listed, as it must"
 
 ifndef ECO_BASE
-OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares bench-meet
-OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares test-bench-meet
+OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares bench-meet bench-late
+OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares test-bench-meet \
+	test-bench-late test-level-clock
 else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
 # equivalence, scan and reset simulations run on the changed netlist
 OWN_CHECKS := clock-report slvt-share check-busplan check-spares equivalence scan-sim reset-sim
-OWN_TESTS := test-slvt-share test-check-busplan test-check-spares test-keypoints
+OWN_TESTS := test-slvt-share test-check-busplan test-check-spares test-keypoints test-level-clock
 $(SPARES_USED): $(FINAL_DEF)
 	@test -f $@ || { echo "no list of used spares $@"; exit 1; }
 endif
 
 own-checks: $(OWN_CHECKS)
+
+# the level's periods must be read, and the reader must fail on a design description whose core clock disagrees
+# with the limits and on limits without a shift clock
+LEVEL_CLOCK_TEST := $(BUILD)/level_clock_test
+.PHONY: level-clock test-level-clock
+level-clock:
+	@[ -n "$(LEVEL_PERIOD_NS)" ] && [ -n "$(SHIFT_PERIOD_NS)" ] || { echo "FAIL level-clock: no periods from $(LEVEL_CONFIG)"; exit 1; }
+	@echo "level-clock: $(LEVEL) core_clk $(LEVEL_PERIOD_NS) ns in func, $(SHIFT_PERIOD_NS) ns in shift"
+
+test-level-clock: level-clock
+	@mkdir -p $(LEVEL_CLOCK_TEST)
+	@$(PYTHON) -c "import json, sys, tomllib; c = tomllib.load(open(sys.argv[1], 'rb')); out = sys.argv[2]; \
+	  d = json.load(open(c['design'])); d['clocks'][0]['period_ns'] = 1.0; json.dump(d, open(out + '/design.json', 'w')); \
+	  lines = open(c['include']).read().replace('modes = [\"shift\"]', 'modes = [\"scan\"]'); \
+	  open(out + '/limits_no_shift.toml', 'w').write(lines); \
+	  open(out + '/core_moved.toml', 'w').write('include = \"%s\"\ndesign = \"%s/design.json\"\n' % (c['include'], out)); \
+	  open(out + '/no_shift.toml', 'w').write('include = \"%s/limits_no_shift.toml\"\ndesign = \"%s\"\n' % (out, c['design']))" \
+	  $(LEVEL_CONFIG) $(LEVEL_CLOCK_TEST)
+	@$(PYTHON) scripts/level_clock.py $(LEVEL_CLOCK_TEST)/core_moved.toml func > $(LEVEL_CLOCK_TEST)/core_moved.log 2>&1; \
+	grep -q "core_clk at 1.0 ns, the limits at" $(LEVEL_CLOCK_TEST)/core_moved.log || \
+	  { echo "FAIL test-level-clock: a core clock of 1.0 ns against the limits did not fail"; cat $(LEVEL_CLOCK_TEST)/core_moved.log; exit 1; }
+	@$(PYTHON) scripts/level_clock.py $(LEVEL_CLOCK_TEST)/no_shift.toml shift > $(LEVEL_CLOCK_TEST)/no_shift.log 2>&1; \
+	grep -q "not one period for core_clk in mode shift" $(LEVEL_CLOCK_TEST)/no_shift.log || \
+	  { echo "FAIL test-level-clock: limits without a shift clock did not fail"; cat $(LEVEL_CLOCK_TEST)/no_shift.log; exit 1; }
+	@echo "PASS test-level-clock: the reader fails on a core clock that disagrees with the limits and on no shift clock"
 
 test-own-checks: $(OWN_TESTS)
 

@@ -1,14 +1,14 @@
 --- a/tb/nunki_clv_tb.sv
 +++ b/tb/nunki_clv_tb.sv
-@@ -965,6 +965,7 @@
-     queue_expect(0, 1);
-     finish_job(1, 32'd0, "core_reset, job after a late reset");
-     check_monitors(1'b0, "core_reset, job after a late reset");
+@@ -1039,6 +1039,7 @@
+       finish_job(1, 32'd0, $sformatf("core_reset, job after late reset %0d", late));
+       check_monitors(1'b0, $sformatf("core_reset, job after late reset %0d", late));
+     end
 +    core_reset_frame("core_reset, FRAME");
    endtask
  
    task automatic run_fabric_reset();
-@@ -1010,6 +1011,14 @@
+@@ -1084,6 +1085,14 @@
      reg_expect(REG_ERROR, ERROR_CONFIG, "fabric_reset: START after release");
      reg_write(REG_ERROR, ERROR_CONFIG, "clear");
  
@@ -23,7 +23,7 @@
      load_case("s1");
      run_job(1, case_extents, "fabric_reset, job after the resets");
    endtask
-@@ -1331,8 +1340,298 @@
+@@ -1430,8 +1439,298 @@
      finish_job(sites, 32'd0, label);
    endtask
  
@@ -84,9 +84,9 @@
 +
 +    if (at_edge != 0.0) begin
 +      now = $realtime;
-+      if (at_edge - 3.333 < now)
++      if (at_edge - FABRIC_POST_LEAD < now)
 +        fail($sformatf("%s: bench too late to post the accesses", label));
-+      #(at_edge - 3.333 - now);
++      #(at_edge - FABRIC_POST_LEAD - now);
 +    end else begin
 +      @(negedge fabric_clk);
 +    end
@@ -153,16 +153,16 @@
 +             fall - start, busy_seen, cleared < 0 ? "" : $sformatf(", SITES_DONE 0 at %0d", cleared));
 +  endtask
 +
-+  // a minimum-length fabric reset 0.6 ns after a rising fabric edge P, then the series from the first cycle after
-+  // the release (P + 10 + RELEASE_EDGES); with the core idle the status crossing starts again from its reset, so
-+  // the first copy loads in the same cycle of every such series
++  // a minimum-length fabric reset 0.6 ns (27% of the fabric period) after a rising fabric edge P, then the series
++  // from the first cycle after the release (P + 10 + RELEASE_EDGES); with the core idle the status crossing starts
++  // again from its reset, so the first copy loads in the same cycle of every such series
 +  task automatic fabric_reset_series(input int count, input string label);
 +    realtime first_edge;
 +    @(posedge fabric_clk);
 +    first_edge = $realtime + (10 + RELEASE_EDGES) * FABRIC_PERIOD;
-+    #0.6;
++    #(FABRIC_RESET_PHASE);
 +    fabric_reset_pin_low();
-+    #20.0;
++    #(RESET_LENGTH);
 +    fabric_rst_n = 1'b1;
 +    run_series(count, first_edge, label);
 +  endtask
@@ -282,11 +282,11 @@
 +    realtime address_time;
 +
 +    now = $realtime;
-+    rise = now + 20.0 - (now - last_fall);
++    rise = last_fall + RESET_LENGTH;
 +    edge_time = FABRIC_FIRST_EDGE + FABRIC_PERIOD * $ceil((rise - FABRIC_FIRST_EDGE) / FABRIC_PERIOD + 0.0001);
-+    if (edge_time - 3.333 < now)
++    if (edge_time - FABRIC_POST_LEAD < now)
 +      fail($sformatf("%s: bench too late to post the read", label));
-+    #(edge_time - 3.333 - now);
++    #(edge_time - FABRIC_POST_LEAD - now);
 +    ahb.post(1'b0, address, 32'd0, 3'd2, CHECK_OKAY, expected, 32'hFFFFFFFF, label, tag);
 +    ahb.collect(tag, read_data, error, address_time);
 +    if (address_time < edge_time - 0.01 || address_time > edge_time + 0.01)
@@ -301,10 +301,10 @@
 +    start_job();
 +    finish_job(1, ERROR_FRAME, {label, ", framed job"});
 +    fork
-+      core_reset_pulse(0.30);
++      core_reset_pulse(0.27);
 +      begin
 +        @(negedge core_rst_n);
-+        #7.5;
++        #(0.375 * RESET_LENGTH);
 +        reg_expect(REG_ERROR, ERROR_FRAME, {label, ": FRAME during the core reset"});
 +        read_after_rise(REG_ERROR, ERROR_FRAME, {label, ": FRAME in the first fabric cycle after the core reset"});
 +      end
@@ -323,7 +323,7 @@
    task automatic run_framing();
      logic [31:0] status;
      int unsigned early_last;
-@@ -1355,9 +1654,9 @@
+@@ -1454,9 +1753,9 @@
        wait_status(STATUS_BUSY | STATUS_PENDING, STATUS_BUSY, 50, "framing: job running", status);
        reg_expect(REG_ERROR, 32'd0, $sformatf("framing: FRAME after the start of job %0d", job));
        finish_job(1, job < 3 ? ERROR_FRAME : 32'd0, $sformatf("framing, job %0d", job));
@@ -335,10 +335,10 @@
    endtask
  
    task automatic run_edge();
-@@ -1407,7 +1706,7 @@
+@@ -1506,7 +1805,7 @@
        "both_reset": watchdog_ns = 80000.0;
        "cdc_reset": watchdog_ns = 800000.0;
-       "backpressure": watchdog_ns = 600000.0;
+       "backpressure": watchdog_ns = 1000000.0;
 -      "framing": watchdog_ns = 80000.0;
 +      "framing": watchdog_ns = 160000.0;
        "edge": watchdog_ns = 150000.0;

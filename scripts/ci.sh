@@ -36,7 +36,7 @@ verdict() {
 
 step model python3 model/test_model.py
 step function verdict build/ci/function signoff run signoff/nunki_clv.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
-step meeting make bench-meet test-bench-meet
+step meeting make bench-meet test-bench-meet bench-late test-bench-late test-level-clock
 step flow make ci-flow
 step equivalence make equivalence
 step early verdict build/ci/early signoff run signoff/nunki_clv.toml --early build/place/placed.def
@@ -54,7 +54,7 @@ step m4-scan-sim make scan-sim-m4
 
 # the derivative's FRAME change in metal alone: its patches apply to copies of the RTL and the
 # testbench, and the patched bench passes on the patched RTL
-step eco-patches make LEVEL=nunki_clv_m4_eco eco-patches
+step eco-patches make LEVEL=nunki_clv_m4_eco eco-patches test-eco-patches
 step eco-function verdict build/ci/eco-function signoff run signoff/nunki_clv_m4_eco.toml --only lock,design,bench --out build/ci/signoff-eco-function
 
 echo "${passed} passed, ${failed} failed"

@@ -7,11 +7,19 @@ module nunki_clv_tb;
   localparam int MAX_SITES = 12;
   localparam logic [127:0] EMPTY = {4{32'hDEC0ADDE}};
 
-  // core edges rise at 556 ps + n 1111 ps, fabric edges at 317 ps + n 2222 ps
-  localparam int CORE_FIRST_EDGE_PS = 556;
-  localparam int CORE_PERIOD_PS = 1111;
+  // core_clk runs at the period of +period_ns, 1.111 ns when it is absent, and rises half a period after time zero
+  // (rounded up to the picosecond) and then once a period; fabric_clk runs at 2.222 ns and rises at 317 ps + n 2222 ps.
+  // Every edge that a run waits for is counted in cycles of one of the two clocks, and every delay after an edge is a
+  // fraction of that clock's period.
+  localparam real DEFAULT_CORE_PERIOD_NS = 1.111;
   localparam realtime FABRIC_FIRST_EDGE = 0.317;
   localparam realtime FABRIC_PERIOD = 2.222;
+  // AHB transfers are posted at a falling fabric edge, one and a half periods before the rising edge that samples them
+  localparam realtime FABRIC_POST_LEAD = 1.5 * FABRIC_PERIOD;
+  // resets in the fabric's cycle fall 27% of its period (0.6 ns) after a rising edge
+  localparam realtime FABRIC_RESET_PHASE = 0.27 * FABRIC_PERIOD;
+  // the minimum length of either reset at its pin (interface)
+  localparam realtime RESET_LENGTH = 20.0;
   // fabric edges after fabric_rst_n rises at which a transfer still gets ERROR (interface, AHB-Lite)
   localparam int RELEASE_EDGES = 6;
 
@@ -44,17 +52,36 @@ module nunki_clv_tb;
   localparam int SITE_MULTIPLIER_CYCLE_LIMIT = 10200;
 
   // clocks and resets
+  realtime core_period;
+  int unsigned core_period_ps;
+  int unsigned core_first_edge_ps;
   logic core_clk;
   logic fabric_clk;
   logic core_rst_n;
   logic fabric_rst_n;
   logic test_mode;
 
+  // the core period, read before the first edge; the runs assume a core clock at least one and a half times as fast
+  // as the fabric's, as the crossings' timing does
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = DEFAULT_CORE_PERIOD_NS;
+    core_period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    core_first_edge_ps = (core_period_ps + 1) / 2;
+    core_period = core_period_ps / 1000.0;
+    if (core_period_ps < 500 || 1.5 * core_period > FABRIC_PERIOD) begin
+      $display("BENCH FAIL core period %.3f ns outside 0.500 to %.3f ns", core_period, FABRIC_PERIOD / 1.5);
+      $fatal(1, "core period %.3f ns", core_period);
+    end
+  end
+
   initial begin
     core_clk = 1'b0;
+    #0;
     forever begin
-      #0.556 core_clk = 1'b1;
-      #0.555 core_clk = 1'b0;
+      #(core_first_edge_ps / 1000.0) core_clk = 1'b1;
+      #((core_period_ps - core_first_edge_ps) / 1000.0) core_clk = 1'b0;
     end
   end
 
@@ -63,8 +90,8 @@ module nunki_clv_tb;
     #(FABRIC_FIRST_EDGE);
     forever begin
       fabric_clk = 1'b1;
-      #1.111 fabric_clk = 1'b0;
-      #1.111;
+      #(FABRIC_PERIOD / 2.0) fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2.0);
     end
   end
 
@@ -253,7 +280,7 @@ module nunki_clv_tb;
     longint time_ps;
     now = $realtime;
     time_ps = longint'(now * 1000.0);
-    if (edge_check && (time_ps - CORE_FIRST_EDGE_PS) % CORE_PERIOD_PS != 0)
+    if (edge_check && (time_ps - core_first_edge_ps) % core_period_ps != 0)
       fail($sformatf("link_tready or inv_tvalid changed at %0d ps, between core_clk edges", time_ps));
   end
 
@@ -496,12 +523,12 @@ module nunki_clv_tb;
     fabric_reset_edges = 0;
   endtask
 
-  // minimum-length core reset, falling phase ns after a rising core edge
-  task automatic core_reset_pulse(input realtime phase);
+  // minimum-length core reset, falling a fraction of the core period after a rising core edge
+  task automatic core_reset_pulse(input real fraction);
     @(posedge core_clk);
-    #(phase);
+    #(fraction * core_period);
     core_reset_pin_low();
-    #20.0;
+    #(RESET_LENGTH);
     core_rst_n = 1'b1;
   endtask
 
@@ -522,7 +549,7 @@ module nunki_clv_tb;
       queue_links(0, 1, 0);
   endtask
 
-  // a write sampled at the first rising fabric edge after a reset pin, low since 20 ns before now, rises
+  // a write sampled at the first rising fabric edge after a reset pin, low for the minimum length, rises
   task automatic access_after_rise(input logic [11:0] address, input logic [1:0] check, input string label);
     realtime rise;
     realtime edge_time;
@@ -533,11 +560,11 @@ module nunki_clv_tb;
     realtime address_time;
 
     now = $realtime;
-    rise = now + 20.0 - (now - last_fall);
+    rise = last_fall + RESET_LENGTH;
     edge_time = FABRIC_FIRST_EDGE + FABRIC_PERIOD * $ceil((rise - FABRIC_FIRST_EDGE) / FABRIC_PERIOD + 0.0001);
-    if (edge_time - 3.333 < now)
+    if (edge_time - FABRIC_POST_LEAD < now)
       fail($sformatf("%s: bench too late to post the access", label));
-    #(edge_time - 3.333 - now);
+    #(edge_time - FABRIC_POST_LEAD - now);
     ahb.post(1'b1, address, 32'd1, 3'd2, check, 32'd0, 32'd0, label, tag);
     ahb.collect(tag, read_data, error, address_time);
     if (address_time < edge_time - 0.01 || address_time > edge_time + 0.01)
@@ -558,9 +585,9 @@ module nunki_clv_tb;
     fail($sformatf("%s: START still refused after 40 attempts", label));
   endtask
 
-  // minimum-length reset falling 0.6 ns after a rising fabric edge P and rising 0.6 ns after edge P + 9, so that the
-  // first rising edge after it is k = P + 10; a read at P + 5 meets the synchronized reset, the given access is
-  // sampled at k + offset
+  // minimum-length reset falling 0.6 ns (27% of the fabric period) after a rising fabric edge P and rising as long
+  // after edge P + 9, so that the first rising edge after it is k = P + 10; a read at P + 5 meets the synchronized
+  // reset, the given access is sampled at k + offset
   task automatic reset_with_access(input logic core, input logic fabric, input int offset, input logic write,
                                    input logic [11:0] address, input logic [31:0] data, input logic [1:0] check,
                                    input string label, output logic [31:0] read_data);
@@ -571,15 +598,15 @@ module nunki_clv_tb;
 
     @(posedge fabric_clk);
     first_edge = $realtime;
-    first_edge = first_edge + 10 * 2.222;
-    #0.6;
+    first_edge = first_edge + 10 * FABRIC_PERIOD;
+    #(FABRIC_RESET_PHASE);
     if (core)
       core_reset_pin_low();
     if (fabric)
       fabric_reset_pin_low();
     fork
       begin
-        #20.0;
+        #(RESET_LENGTH);
         core_rst_n = 1'b1;
         fabric_rst_n = 1'b1;
       end
@@ -595,7 +622,8 @@ module nunki_clv_tb;
         ahb.collect(tag, read_data, error, address_time);
       end
     join
-    if (address_time < first_edge + 2.222 * offset - 0.01 || address_time > first_edge + 2.222 * offset + 0.01)
+    if (address_time < first_edge + FABRIC_PERIOD * offset - 0.01 ||
+        address_time > first_edge + FABRIC_PERIOD * offset + 0.01)
       fail($sformatf("%s: access sampled at %.3f ns, not %0d edges after %.3f ns", label, address_time, offset, first_edge));
     if (fabric && offset < RELEASE_EDGES)
       repeat (RELEASE_EDGES - offset) @(posedge fabric_clk);
@@ -776,7 +804,7 @@ module nunki_clv_tb;
       ahb.post(1'b0, REG_DIAG, 32'd0, 3'd2, CHECK_OKAY, 32'h40400000, 32'hFFFFFFFF, "read back to back", tags[4]);
       for (int index = 0; index < 5; index++)
         ahb.collect(tags[index], results[index], errors[index], times[index]);
-      if (hold && times[1] - times[0] > 4.5)
+      if (hold && times[1] - times[0] > 2.5 * FABRIC_PERIOD)
         fail("a transfer held through an ERROR response was not taken at its end");
     end
     ahb.cancel_on_error = 1'b1;
@@ -822,7 +850,7 @@ module nunki_clv_tb;
       ahb.collect(tags[index], results[index], errors[index], times[index]);
       if (index == 0)
         job_opened();
-      if (index > 0 && times[index] - times[index - 1] > 2.3)
+      if (index > 0 && times[index] - times[index - 1] > 1.5 * FABRIC_PERIOD)
         fail("back-to-back transfers were not taken in consecutive cycles");
     end
     reg_expect(REG_ERROR, ERROR_BUSY, "second START while pending");
@@ -867,21 +895,51 @@ module nunki_clv_tb;
     reg_expect(REG_SITES_DONE, 32'd5, "core_reset: five sites of 4,100");
     reg_expect(REG_STATUS, STATUS_BUSY, "core_reset: five sites of 4,100");
 
-    core_reset_pulse(0.05);
+    core_reset_pulse(0.045);
     abandon_job(0);
     wait_status(STATUS_CORE_RESET | STATUS_BUSY | STATUS_PENDING | STATUS_DONE, 32'd0, 50,
                 "core_reset: after the job of 4,100 sites", status);
   endtask
 
-  // core cycles from START of a one-site job to a reset that falls among the last pivots of its factorization
-  function automatic int unsigned late_reset_delay(input int unsigned multipliers);
-    return multipliers == 4 ? 2872 : 4816;
-  endfunction
+  // The late core resets fall among the pivots of column 1 of the first block's factorization, one in each of
+  // LATE_RESETS consecutive cycles. Their moments come from the ports alone: the restarted one-site job before them
+  // gives the core cycles from the site's last link beat taken to its first inverse beat offered, and late reset k
+  // falls that many cycles, less LATE_RESET_LEAD, plus k, after the last link beat of the same site in a job of its
+  // own. After the last link beat every unit of a one-site job runs in core cycles alone, and the factorization and
+  // the output stream take the same cycles at every multiplier count, so the moments hold at any core period and
+  // multiplier count. Each reset is followed at once by a restart, whose START reaches the factor unit at a cycle set
+  // by the fabric clock's phase; the span of cycles moves the restart across the pivot in flight, which it meets in
+  // some of the rounds at 1.111 and at 1.000 ns (bench notes). +late_reset_shift=N moves every late reset N cycles
+  // later, for the late-reset window check alone, which reads late_round to tell the late resets from the others.
+  localparam int LATE_RESET_LEAD = 2360;
+  localparam int LATE_RESETS = 20;
+  int late_round = -1;
+  longint unsigned link_to_inverse_cycles;
+
+  // core cycle at which the job's last link beat is taken, and at which its first inverse beat is offered
+  task automatic wait_link_end(output longint unsigned cycle);
+    int unsigned ends;
+    ends = source.job_ends;
+    while (source.job_ends == ends)
+      @(posedge core_clk);
+    cycle = core_cycle;
+  endtask
+
+  task automatic measure_link_to_inverse(input string label);
+    longint unsigned link_end;
+    wait_link_end(link_end);
+    while (inv_tvalid !== 1'b1)
+      @(posedge core_clk);
+    link_to_inverse_cycles = core_cycle - link_end;
+    $display("%s: first inverse beat %0d cycles after the last link beat", label, link_to_inverse_cycles);
+  endtask
 
   // core resets in mid-traffic at several phases of the core cycle, each followed by a restart from site 0
   task automatic run_core_reset();
-    realtime phase;
+    real fraction;
     longint unsigned begin_cycle;
+    int late_shift;
+    longint late_target;
     logic [31:0] status;
     logic [31:0] read_data;
     logic error;
@@ -894,7 +952,8 @@ module nunki_clv_tb;
     start_job();
 
     for (int round = 0; round < 5; round++) begin
-      phase = 0.05 + 0.25 * round;
+      // 0.05, 0.30, 0.55, 0.80 and 1.05 ns after an edge at 1.111 ns, the last just before the next edge
+      fraction = 0.045 + 0.225 * round;
 
       // reset while link beats flow, or while an inverse beat waits for inv_tready
       if (round < 3) begin
@@ -911,11 +970,11 @@ module nunki_clv_tb;
       end
 
       fork
-        core_reset_pulse(phase);
+        core_reset_pulse(fraction);
         begin
           // the fabric sees the core in reset, and START in the first fabric cycle after the reset is refused
           @(negedge core_rst_n);
-          #7.5;
+          #(0.375 * RESET_LENGTH);
           reg_read(REG_STATUS, status);
           if ((status & STATUS_CORE_RESET) == 0)
             fail($sformatf("core_reset: STATUS reads %h during the core reset", status));
@@ -923,7 +982,7 @@ module nunki_clv_tb;
         end
       join
       $display("core reset %0d, %.2f ns after an edge: %0d link beats and %0d inverse beats taken before the ports closed",
-               round, phase, window_beats, window_inverse_beats);
+               round, fraction * core_period, window_beats, window_inverse_beats);
 
       // stale beats of the abandoned job stay in front of the restarted one
       abandon_job(20 + 40 * round);
@@ -947,24 +1006,39 @@ module nunki_clv_tb;
     queue_links(0, 1, 0);
     queue_expect(0, 1);
     start_job();
+    link_to_inverse_cycles = 0;
+    fork
+      measure_link_to_inverse("core_reset, restarted job");
+    join_none
     finish_job(1, 32'd0, "core_reset, restarted job");
+    if (link_to_inverse_cycles <= LATE_RESET_LEAD)
+      fail($sformatf("core_reset: first inverse beat %0d cycles after the last link beat, no later than the late reset's lead of %0d",
+                     link_to_inverse_cycles, LATE_RESET_LEAD));
 
-    // a reset late in the factorization and a restart at once, so that the new job's configuration meets the
+    // resets late in the factorization, each with a restart at once, so that the new job's configuration meets the
     // pivots of the abandoned site, whose unit the reset must have stopped
     check_config_register();
-    queue_links(0, 1, 0);
-    queue_expect(0, 1);
-    start_job();
-    begin_cycle = core_cycle;
-    while (core_cycle < begin_cycle + late_reset_delay(num_mult))
-      @(posedge core_clk);
-    core_reset_pulse(0.30);
-    abandon_job(0);
-    start_until_taken("core_reset, late reset");
-    queue_links(0, 1, 0);
-    queue_expect(0, 1);
-    finish_job(1, 32'd0, "core_reset, job after a late reset");
-    check_monitors(1'b0, "core_reset, job after a late reset");
+    if (!$value$plusargs("late_reset_shift=%d", late_shift))
+      late_shift = 0;
+    for (int late = 0; late < LATE_RESETS; late++) begin
+      queue_links(0, 1, 0);
+      queue_expect(0, 1);
+      start_job();
+      wait_link_end(begin_cycle);
+      late_target = longint'(begin_cycle + link_to_inverse_cycles) - LATE_RESET_LEAD + late + late_shift;
+      while (longint'(core_cycle) < late_target)
+        @(posedge core_clk);
+      $display("core_reset: late reset %0d, %0d cycles after the last link beat", late, core_cycle - begin_cycle + 1);
+      late_round = late;
+      core_reset_pulse(0.27);
+      late_round = -1;
+      abandon_job(0);
+      start_until_taken("core_reset, late reset");
+      queue_links(0, 1, 0);
+      queue_expect(0, 1);
+      finish_job(1, 32'd0, $sformatf("core_reset, job after late reset %0d", late));
+      check_monitors(1'b0, $sformatf("core_reset, job after late reset %0d", late));
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -1022,7 +1096,7 @@ module nunki_clv_tb;
     wait_fabric(10);
     core_reset_pin_low();
     fabric_reset_pin_low();
-    #20.0;
+    #(RESET_LENGTH);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     wait_fabric(40);
@@ -1091,18 +1165,19 @@ module nunki_clv_tb;
     realtime release_edge;
     string label;
 
-    for (int delay = 0; delay < 32; delay++) begin
+    for (int delay = 0; delay < core_span(32); delay++) begin
       label = $sformatf("cdc_reset, START after a fabric reset, delay %0d", delay);
       configure(line_extents(1));
       wait_core(delay);
 
-      // fabric_rst_n falls 3.844 ns before the rising edge that samples START
+      // fabric_rst_n falls 3.844 ns before the rising edge that samples START, 77% of a fabric period after the
+      // falling edge before the one at which START is posted
       @(negedge fabric_clk);
       fork
         begin
-          #1.711;
+          #(0.77 * FABRIC_PERIOD);
           fabric_reset_pin_low();
-          #20.0;
+          #(RESET_LENGTH);
           fabric_rst_n = 1'b1;
           rise = $realtime;
         end
@@ -1116,7 +1191,7 @@ module nunki_clv_tb;
       join
 
       release_edge = FABRIC_FIRST_EDGE + FABRIC_PERIOD * $ceil((rise - FABRIC_FIRST_EDGE) / FABRIC_PERIOD + 0.0001);
-      #(release_edge + RELEASE_EDGES * FABRIC_PERIOD - 3.333 - $realtime);
+      #(release_edge + RELEASE_EDGES * FABRIC_PERIOD - FABRIC_POST_LEAD - $realtime);
       ahb.post(1'b1, REG_EXTENTS, line_extents(1), 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[0]);
       ahb.post(1'b0, REG_CONFIG, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[1]);
       ahb.post(1'b0, REG_CONFIG, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tags[2]);
@@ -1136,11 +1211,17 @@ module nunki_clv_tb;
 
       // the job is dropped by a core reset
       reg_write(REG_ERROR, ERROR_BUSY, "clear");
-      core_reset_pulse(0.05);
+      core_reset_pulse(0.045);
       abandon_job(0);
       wait_status(STATUS_CORE_RESET | STATUS_BUSY | STATUS_PENDING | STATUS_DONE, 32'd0, 50, label, status);
     end
   endtask
+
+  // core cycles in as many fabric half periods, rounded up: a span of the crossings' handshakes, which take fabric
+  // cycles and core cycles alike, that holds the same handshake cycles at any core period (n at 1.111 ns)
+  function automatic int core_span(input int half_periods);
+    return int'($ceil(half_periods * FABRIC_PERIOD / 2.0 / core_period - 0.001));
+  endfunction
 
   // a reset of either domain at each cycle of the start crossing's handshake, each followed by a job that must work
   task automatic run_cdc_reset();
@@ -1160,8 +1241,8 @@ module nunki_clv_tb;
     round = 0;
     for (int side = 0; side < 2; side++) begin
       fabric_side = side == 0;
-      step = fabric_side ? 2.222 : 1.111;
-      for (int offset = fabric_side ? -5 : -8; offset < (fabric_side ? 15 : 30); offset++) begin
+      step = fabric_side ? FABRIC_PERIOD : core_period;
+      for (int offset = fabric_side ? -5 : -core_span(8); offset < (fabric_side ? 15 : core_span(30)); offset++) begin
         label = $sformatf("cdc_reset, %0s reset %0d cycles after START", fabric_side ? "fabric" : "core", offset);
 
         // alternate cases, so that a stale configuration shows in the results
@@ -1171,19 +1252,20 @@ module nunki_clv_tb;
         queue_expect(0, 1);
         configure(line_extents(1));
 
-        // START posted at a falling edge is sampled 3.333 ns and taken 5.555 ns later, offset 0 falls 0.6 ns after
-        // that; the START is posted late enough for the fall to come no earlier than the first falling edge
-        fall = 5.555 + 0.6 + step * offset;
-        lead = fall < 0.0 ? $ceil(-fall / 2.222) : 0.0;
+        // START posted at a falling edge is sampled one and a half fabric periods (3.333 ns) and taken two and a half
+        // (5.555 ns) later, offset 0 falls 27% of a fabric period after that; the START is posted late enough for the
+        // fall to come no earlier than the first falling edge
+        fall = 2.5 * FABRIC_PERIOD + FABRIC_RESET_PHASE + step * offset;
+        lead = fall < 0.0 ? $ceil(-fall / FABRIC_PERIOD) : 0.0;
         @(negedge fabric_clk);
         fork
           begin
-            #(fall + 2.222 * lead);
+            #(fall + FABRIC_PERIOD * lead);
             if (fabric_side)
               fabric_reset_pin_low();
             else
               core_reset_pin_low();
-            #20.0;
+            #(RESET_LENGTH);
             core_rst_n = 1'b1;
             fabric_rst_n = 1'b1;
           end
@@ -1225,11 +1307,11 @@ module nunki_clv_tb;
     end
   endtask
 
-  // first release of the meeting job, about 30 cycles after the earliest one whose load of block 1 meets the
-  // assembler's block writes, at two and at four multipliers
-  function automatic int unsigned meeting_release(input int unsigned multipliers);
-    return multipliers == 2 ? 3250 : 1230;
-  endfunction
+  // the meeting job's sink release, counted from the cycle in which the turn's last link beat is taken, steps by
+  // MEETING_STEP cycles a turn from 0 to MEETING_LAST, across every cycle of the turn at which the assembler can write
+  // the site's blocks, whatever the core period and the multiplier count
+  localparam int unsigned MEETING_STEP = 100;
+  localparam int unsigned MEETING_LAST = 4600;
 
   // inv_tready low until every slot has filled, then high
   task automatic run_backpressure();
@@ -1271,13 +1353,14 @@ module nunki_clv_tb;
     // then a job paced by both streams with every slot behind the sink full: the engine starts each site when its
     // links arrive and the assembler the site before it when the sink frees a slot, one cycle later in each turn, so
     // that the assembler's field reads meet the engine's field writes at every relative cycle
-    run_paced(5, 60, SITE_CYCLE_LIMIT, 300, 1, "backpressure, paced");
+    run_paced(5, 60, SITE_CYCLE_LIMIT, 300, 1, 1'b0, "backpressure, paced");
     check_monitors(1'b1, "backpressure, paced");
 
     // three sites in flight, so that the assembler starts each site when its links arrive, and the sink's release
-    // moves 100 cycles a turn across the assembler's block writes, which the factor unit's load of block 1 then meets
+    // moves 100 cycles a turn after the turn's last link beat across the assembler's block writes, which the factor
+    // unit's load of block 1 then meets in some turns
     if (!$test$plusargs("no_meeting")) begin
-      run_paced(3, 4, SITE_CYCLE_LIMIT, meeting_release(num_mult), 100, "backpressure, meeting");
+      run_paced(3, MEETING_LAST / MEETING_STEP + 1, SITE_CYCLE_LIMIT, 0, MEETING_STEP, 1'b1, "backpressure, meeting");
       check_monitors(1'b1, "backpressure, meeting");
     end
   endtask
@@ -1292,11 +1375,15 @@ module nunki_clv_tb;
   endtask
 
   // the source and the sink take turns, one site each per period, after the first sites have filled the slots behind
-  // the sink, and the sink's release moves by a step each turn
+  // the sink, and the sink's release moves by a step each turn; it counts from the start of the turn, or with
+  // from_links set from the cycle in which the turn's last link beat is taken
   task automatic run_paced(input int unsigned filled, input int unsigned turns, input int unsigned period,
-                           input int unsigned release_delay, input int unsigned release_step, input string label);
+                           input int unsigned release_delay, input int unsigned release_step, input logic from_links,
+                           input string label);
     int unsigned sites;
     longint unsigned turn_start;
+    longint unsigned release_base;
+    int unsigned taken;
     sites = filled + turns;
     sink.restart(0);
     for (int unsigned site = 0; site < sites; site++)
@@ -1317,8 +1404,20 @@ module nunki_clv_tb;
 
     for (int unsigned turn = 0; turn < turns; turn++) begin
       turn_start = core_cycle;
+      taken = source.accepted;
       queue_site(filled + turn, sites);
-      while (core_cycle < turn_start + release_delay + release_step * turn)
+      release_base = turn_start;
+      if (from_links && source.pending() != LINK_BEATS)
+        fail($sformatf("%s: %0d link beats of earlier turns still wait at the start of turn %0d", label,
+                       source.pending() - LINK_BEATS, turn));
+      if (from_links) begin
+        while (source.accepted < taken + LINK_BEATS)
+          @(posedge core_clk);
+        release_base = core_cycle;
+      end
+      if (release_base + release_delay + release_step * turn + 2 * INVERSE_BEATS >= turn_start + period)
+        fail($sformatf("%s: the release of turn %0d comes too late in its turn", label, turn));
+      while (core_cycle < release_base + release_delay + release_step * turn)
         @(posedge core_clk);
       sink.beat_limit = INVERSE_BEATS * (turn + 1);
       while (core_cycle < turn_start + period)
@@ -1402,18 +1501,18 @@ module nunki_clv_tb;
       "stalls": watchdog_ns = 150000.0;
       "short": watchdog_ns = 150000.0;
       "regs": watchdog_ns = 40000.0;
-      "core_reset": watchdog_ns = 80000.0;
+      "core_reset": watchdog_ns = 400000.0;
       "fabric_reset": watchdog_ns = 80000.0;
       "both_reset": watchdog_ns = 80000.0;
       "cdc_reset": watchdog_ns = 800000.0;
-      "backpressure": watchdog_ns = 600000.0;
+      "backpressure": watchdog_ns = 1000000.0;
       "framing": watchdog_ns = 80000.0;
       "edge": watchdog_ns = 150000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // both pins low from time zero for the minimum length, from whatever state the simulator starts in
-    #20.0;
+    #(RESET_LENGTH);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     wait_fabric(20);

@@ -63,13 +63,29 @@ module nunki_reset_tb;
     .ahb_hresp     (ahb_hresp)
   );
 
-  // functional clocks, asynchronous to each other
+  // functional clocks, asynchronous to each other: core_clk at the level's period, which make passes as +period_ns,
+  // rising first after (rounded up) half a period; fabric_clk at 2.222 ns from 317 ps. A run without the period fails.
+  int core_period_ps = 0;
+  int core_high_ps = 0;
+
   initial begin
-    #0.556;
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("RESET FAIL no +period_ns for core_clk");
+      $fatal(1, "no +period_ns");
+    end
+    core_period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    core_high_ps = core_period_ps / 2;
+    if (core_period_ps < 500 || core_period_ps > 1481) begin
+      $display("RESET FAIL core period %0d ps outside 500 to 1481 ps", core_period_ps);
+      $fatal(1, "core period");
+    end
+    $display("core_clk period %0d ps", core_period_ps);
+    #((core_period_ps - core_high_ps) / 1000.0);
     forever begin
       core_clk = 1'b1;
-      #0.555 core_clk = 1'b0;
-      #0.556;
+      #(core_high_ps / 1000.0) core_clk = 1'b0;
+      #((core_period_ps - core_high_ps) / 1000.0);
     end
   end
 

@@ -48,12 +48,25 @@ module nunki_scan_tb;
     .ahb_hresp     (ahb_hresp)
   );
 
-  // shift mode: both clocks at 10 ns, fabric a quarter period behind
-  always #5 core_clk = !core_clk;
+  // shift mode: both clocks at the level's shift period, which make passes as +period_ns (10 ns at every level so
+  // far), fabric a quarter period behind. A run without the period fails.
+  realtime half_period = 0.0;
 
   initial begin
-    #2.5;
-    forever #5 fabric_clk = !fabric_clk;
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 1.0 || period_ns > 100.0) begin
+      $display("SCAN FAIL no +period_ns between 1 and 100 ns for the shift clocks");
+      $fatal(1, "no shift period");
+    end
+    half_period = period_ns / 2.0;
+    $display("shift clocks period %.3f ns", period_ns);
+    forever #(half_period) core_clk = !core_clk;
+  end
+
+  initial begin
+    wait (half_period > 0.0);
+    #(half_period / 2.0);
+    forever #(half_period) fabric_clk = !fabric_clk;
   end
 
   // chain table from the netlist: chain, clock, length, inversion

@@ -4,7 +4,9 @@
 SIM_DIR ?= build/bench/poppy
 SIM_JOBS ?= 4
 SIM_SEED ?= 7
-SIM_PERIOD_NS ?= 1.111
+# the level's core period, which sign-off passes the bench
+SIM_LEVEL_CONFIG ?= $(or $(LEVEL_CONFIG),signoff/nunki_clv.toml)
+SIM_PERIOD_NS ?= $(eval SIM_PERIOD_NS := $(shell $(or $(PYTHON),python3) scripts/level_clock.py $(SIM_LEVEL_CONFIG) func))$(SIM_PERIOD_NS)
 SIM_RUNS := tb/runs.txt
 SIM_RTL ?= rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS ?= tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
@@ -20,7 +22,7 @@ SIM_INDEXES = $(shell seq 1 $(SIM_COUNT))
 .PHONY: sim-bench sim-bench-files $(addprefix sim-bench-run-,$(SIM_INDEXES))
 
 sim-bench: sim-bench-files
-	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) $(addprefix sim-bench-run-,$(SIM_INDEXES))
+	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) SIM_PERIOD_NS=$(SIM_PERIOD_NS) $(addprefix sim-bench-run-,$(SIM_INDEXES))
 	@failed=0; \
 	for index in $(SIM_INDEXES); do \
 	  log=$(SIM_DIR)/logs/run$$index.log; \
@@ -41,6 +43,7 @@ sim-bench-files:
 	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
 
 $(addprefix sim-bench-run-,$(SIM_INDEXES)): sim-bench-run-%: sim-bench-files
+	@[ -n "$(SIM_PERIOD_NS)" ] || { echo "FAIL no core period from $(SIM_LEVEL_CONFIG)"; exit 1; }
 	@args=$$(sed -n "$*p" $(SIM_RUNS)); \
 	start=$$(date +%s.%N); \
 	$(SIM_COMMAND) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/run$*.log 2>&1; \

@@ -164,7 +164,9 @@ $(VERIFY_CHAINS): $(VERIFY_NETLIST) tb/scan/netlist.py
 # $(1) is the netlist, $(2) the log
 define run_scan_sim
 printf '%s\n' $(VERIFY_MODELS) $(1) $(VERIFY_SCAN_TB) > $(2:.log=.f)
-$(VERIFY_SIM) -nospecify -f $(2:.log=.f) --top nunki_scan_tb +chains=$(VERIFY_CHAINS) > $(2) 2>&1; echo $$? > $(2).exit
+[ -n "$(SHIFT_PERIOD_NS)" ] || { echo "no shift period from $(LEVEL_CONFIG)"; exit 1; }
+$(VERIFY_SIM) -nospecify -f $(2:.log=.f) --top nunki_scan_tb +chains=$(VERIFY_CHAINS) +period_ns=$(SHIFT_PERIOD_NS) > $(2) 2>&1; \
+  echo $$? > $(2).exit
 endef
 
 scan-sim: $(VERIFY_CHAINS) $(VERIFY_MODELS) $(VERIFY_SCAN_TB)
@@ -223,7 +225,8 @@ VERIFY_RTL_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb
 define run_reset_sim
 @mkdir -p $(dir $(2))
 printf '%s\n' $(1) $(VERIFY_RESET_TB) > $(2:.log=.f)
-$(VERIFY_SIM) $(3) -f $(2:.log=.f) --top nunki_reset_tb > $(2) 2>&1; echo $$? > $(2).exit
+[ -n "$(LEVEL_PERIOD_NS)" ] || { echo "no core period from $(LEVEL_CONFIG)"; exit 1; }
+$(VERIFY_SIM) $(3) -f $(2:.log=.f) --top nunki_reset_tb +period_ns=$(LEVEL_PERIOD_NS) > $(2) 2>&1; echo $$? > $(2).exit
 endef
 
 define reset_verdict

@@ -202,3 +202,93 @@ synthesis (record 020).
        it.
      - the equivalence of the ECO netlist with the patched RTL, and the ECO's
        run record
+
+Releases 1.3.2 and 1.4
+----------------------
+
+The bench at the level's clock (release 1.3.2) and the 1.0 GHz speed grade of
+``nunki_clv_m4`` (release 1.4, not built yet) were checked against the
+requirements, the plan, the derivative's locked limits and the project as
+released, in operation, at limits, resets and mode changes, and against the
+budgets. S2 and S3 belong to release 1.3.2 and are fixed in it; S1, S4 and
+S5 belong to release 1.4, whose level does not exist yet, and are marked so.
+The runs named for S2 and S3 are in runs/, record 026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The speed grade, built from release 1.2's RTL and the base bench,
+       brings back the read-only FRAME: after a job with a framing error
+       software reads ERROR as 1, writes 1 back and waits for zero, which on
+       the 1.0 GHz part comes only at the next start. The base bench even
+       expects the read-only bit.
+     - high
+     - Release 1.4: the grade is built from copies of the locked RTL with
+       the ECO level's RTL patch applied, and is judged by the base bench
+       with the ECO level's bench patch, both locked. The integration notes
+       are to say that FRAME is write-1-to-clear on both parts of the
+       derivative.
+     - release 1.4: the ECO level's FRAME tests in the grade's sign-off
+       bench, and its equivalence run against the patched RTL (not run yet)
+   * - S2
+     - The bench drew ``core_clk`` at a fixed 1,111 ps and was to be locked
+       before it had run at 1.000 ns. The core reset's phase stepped 0.25 ns
+       a round from 0.05 ns, so at 1.000 ns round 4 would land 50 ps after
+       the next edge and repeat round 0, losing the reset just before an
+       edge. The late core reset had no check that it lands in the few
+       cycles in which its mutant shows, and at 1.000 ns its fixed offset
+       from START no longer did. The own simulations took 1.111 ns from make
+       defaults.
+     - medium
+     - The bench takes the core period from ``+period_ns``; delays after an
+       edge are fractions of their clock's period (round 4 falls 55 ps
+       before the next edge at 1.000 ns). The meeting job and the late
+       resets take their moments from the ports. A monitor simulation holds
+       each of the twenty late resets to the factorization window
+       (``make bench-late``) and fails on resets moved out of it. The
+       meeting count, the late-reset window, the four-state reset run, the
+       scan shift run and the four-state bench runs take the level's
+       periods from its sign-off configuration.
+     - the twelve runs, the meeting count and the late-reset window at 1.000
+       and 1.111 ns at two and four multipliers; ``test-bench-late``;
+       ``test-level-clock``; the four-state runs of the bench at both
+       periods (record 026)
+   * - S3
+     - The ECO level's bench patch anchored hunks in the late-reset block
+       and at the end of the paced job, both of which release 1.3.2
+       rewrites. Make builds the ECO level's RTL and bench copies in one
+       recipe, so a failing hunk stops the level's synthesis, and a fuzzy
+       one can land in the wrong place silently.
+     - medium
+     - The bench patch is made again against the new bench and applied with
+       no fuzz (``patch --fuzz=0``), the RTL patch too.
+     - ``make LEVEL=nunki_clv_m4_eco test-eco-patches``, which fails on a
+       bench with a line added inside a hunk's context; the patched bench
+       on the patched RTL at 1.000 and 1.111 ns (record 026); the ECO
+       level's release sign-off of 1.3.2
+   * - S4
+     - A 300 ps rule for every port held at 30% of the core period would
+       break the fabric-clock ports: ``fabric_rst_n``, ``scan_in[8]`` and
+       ``scan_out[8]`` are timed on ``fabric_clk`` at 666.6 ps, and the
+       limits take 30% against the port's own clock.
+     - medium
+     - Release 1.4: 300 ps for the core-clock ports only.
+     - release 1.4: the sign-off's sdc check at the grade (not run yet)
+   * - S5
+     - The skew lever ignored the port-register window: moving the inverse
+       output registers' clock 25 ps early to close an output path puts them
+       about 35 ps from the mean arrival against a 30 ps window, and
+       insertion has 12.8 ps left at the derivative.
+     - medium
+     - Release 1.4: port paths close by sizing, threshold voltage and
+       placement only, and any skew spent elsewhere keeps the port registers
+       within 30 ps of the recomputed mean arrival.
+     - release 1.4: the sign-off's clocks check and the project's clock
+       report at the grade (not run yet)

@@ -277,3 +277,33 @@ build/ (record 020).
      - 0 (router and deck, 101 of 504 windows)
      - 12,434
      - 020-release.rst
+   * - 026 release 1.3.2, ``nunki_clv_m4_eco``
+     - 93dbe09 (clean clone)
+     - ECO, GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass, equivalence included
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 026-release.rst
+   * - 027 release 1.3.2, ``nunki_clv_m4``
+     - 93dbe09 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck, 105 of 522 windows)
+     - 14,063
+     - 026-release.rst
+   * - 028 release 1.3.2, ``nunki_clv``
+     - 93dbe09 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck, 101 of 504 windows)
+     - 12,434
+     - 026-release.rst

@@ -27,47 +27,55 @@ change in metal alone: ERROR.FRAME clears on a write of 1, built from eight
 spare cells in the southwest corner (doc/layout_frame_eco.png shows the
 changed nets).
 
-**Release 1.3.1 is commit 0419111.** It adds bench tests for the mutant
-survivors that a test at the ports reaches, and lets the project's
-equivalence check decide the ECO netlist through a key-point map of its two
-spare flops. RTL, constraints, flow and layouts are release 1.3's. In a clean
-clone of 0419111 with build/ empty, `make signoff RELEASE=1` rebuilt every
-level from synthesis and gave SIGNOFF PASS at all three levels (runs 023, 024
-and 025), and the project's own checks passed at every level, the ECO level's
-equivalence check included. The synthesized netlists, final DEFs and final
-netlists of all three levels are byte-identical to release 1.3's
-(runs/release_1.3.sha256). Record 020 has the runs.
+**Release 1.3.2 is commit 93dbe09.** Its bench runs the core clock at the
+period that sign-off passes it (`+period_ns`, 1.111 ns when absent) with
+every delay after an edge a fraction of its clock's period, and its two timed
+tests take their moments from events at the ports: the meeting job's sink
+release counts from the turn's last link beat across the whole turn, and
+twenty late core resets fall a measured latency less a lead after their
+job's last link beat, each held to the factorization window by a new own
+check. The project's own simulations take the level's periods from its
+sign-off configuration, and the ECO level's bench patch is made again and
+applied with no fuzz. RTL, constraints, flow and layouts are release 1.3's.
+In a clean clone of 93dbe09 with build/ empty, `make signoff RELEASE=1`
+rebuilt every level from synthesis and gave SIGNOFF PASS at all three levels
+(runs 026, 027 and 028), and the project's own checks passed at every level.
+The synthesized netlists, final DEFs and final netlists of all three levels
+are byte-identical to release 1.3's (runs/release_1.3.sha256). The bench,
+its meeting count and late-reset window, and the ECO level's patched bench
+pass at 1.000 ns as at 1.111 ns, at two and at four multipliers. Record 026
+has the runs.
 
-Releases 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2), 1.1 (e1dd0d6) and
-1.0 (7ba679a) build from their own commits, and no later commit rewrites
-history.
+Releases 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
+1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own commits, and no later
+commit rewrites history.
 
 ## Targets and results
 
-Runs 024, 025 and 023 are the release sign-offs of `nunki_clv_m4`,
-`nunki_clv` and `nunki_clv_m4_eco` in record 020; "its build" means the project's
+Runs 027, 028 and 026 are the release sign-offs of `nunki_clv_m4`,
+`nunki_clv` and `nunki_clv_m4_eco` in record 026; "its build" means the project's
 own scripts on the build that the run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 025) | +36.4 ps (run 024) | +36.4 ps (run 023) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 025) | +13.4 ps at FF (run 024) | +13.4 ps at FF (run 023); new paths +37.6 ps at FF (record 016) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 028) | +36.4 ps (run 027) | +36.4 ps (run 026) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 028) | +13.4 ps at FF (run 027) | +13.4 ps at FF (run 026); new paths +37.6 ps at FF (record 016) |
 | clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) |
 | insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) |
 | port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) |
 | SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 025) | 1.25% VDD, 1.00% VSS, estimates (run 024) | 1.25% VDD, 1.00% VSS, estimates (run 023) |
-| link read, both banks | at most 6 cycles | 4 (run 025) | 4 (run 024) | 4 (run 023) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 025) | 14, row 5: 9 (run 024) | 14, row 5: 9 (run 023) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 025) | 2,457 (run 024) | 2,457 (run 023) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 025) | 4; 9,828 (run 024) | 4; 9,828 (run 023) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 025) | 76,558 (run 024) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 023) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 025) | 51.7%, 1.592; die 281.124 x 178.200 um (run 024) | the derivative's (run 023) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 023) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 028) | 1.25% VDD, 1.00% VSS, estimates (run 027) | 1.25% VDD, 1.00% VSS, estimates (run 026) |
+| link read, both banks | at most 6 cycles | 4 (run 028) | 4 (run 027) | 4 (run 026) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 028) | 14, row 5: 9 (run 027) | 14, row 5: 9 (run 026) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 028) | 2,457 (run 027) | 2,457 (run 026) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 028) | 4; 9,828 (run 027) | 4; 9,828 (run 026) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 028) | 76,558 (run 027) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 026) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 028) | 51.7%, 1.592; die 281.124 x 178.200 um (run 027) | the derivative's (run 026) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 026) |
 | spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 025) | 28 and 18; 99.5%, 98.9% (run 024) | 28 and 18; 99.5%, 98.9% (run 023) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 028) | 28 and 18; 99.5%, 98.9% (run 027) | 28 and 18; 99.5%, 98.9% (run 026) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 025) | 72.8 mW, estimate (run 024) | 72.8 mW, estimate (run 023) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 028) | 72.8 mW, estimate (run 027) | 72.8 mW, estimate (run 026) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -80,12 +88,13 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
-- Release 1.3.1, record 020: the release sign-off gave SIGNOFF PASS at all
-  three levels in a clean clone (runs 023, 024 and 025), with the lock and
+- Release 1.3.2, record 026: the release sign-off gave SIGNOFF PASS at all
+  three levels in a clean clone (runs 026, 027 and 028), with the lock and
   every recorded figure among the passed checks. The project's own scripts
   passed at the two base levels (clock report, utilization, SLVT share, bus
-  plan, floorplan, pins, scan settings, spare cells, and the block buffer's
-  meeting count) and at the ECO level (clock report, SLVT share, bus plan,
+  plan, floorplan, pins, scan settings, spare cells, the block buffer's
+  meeting count and the late-reset window, with their tests, and the reader
+  of the level's periods) and at the ECO level (clock report, SLVT share, bus plan,
   spare check with its list of used spares, equivalence, scan shift and
   four-state reset simulations on the changed netlist).
 - The equivalence check of the ECO netlist against the patched RTL decides,
@@ -94,28 +103,49 @@ Closed:
   carry the names of their registers in the patched synthesis, once each
   flop's D cone has been held to its register's next state by simulation and
   a SAT proof (record 020).
+- The bench at the level's clock (record 026): at 1.111 ns every run at all
+  three levels prints what release 1.3.1's printed, new lines of
+  `core_reset` aside, so the FIGURE lines are the same; at 1.000 ns all
+  twelve pass at both multiplier counts with the same cycle figures, and the
+  ECO level's patched bench passes on its patched RTL. The meeting count is
+  21 at two multipliers and 20 at four at both periods (0 without the
+  meeting job), and all twenty late resets fall in the factorization window
+  at both periods and counts; the window check fails on resets moved 40
+  cycles later. The twelve runs take 5 to 8 s in Verilator on the RTL, and
+  pass in the four-state simulator at both periods and counts too.
+- Mutants (record 026): the eleven draws give the figures and survivors of
+  release 1.3.1's bench, draw for draw, and the mutants that the changed
+  tests catch (the factor unit left running by a core reset, the block
+  buffer's grant beside a write) are still caught, at 1.000 ns too. Coverage
+  is 99.5% of lines and 98.9% of branches at all three levels (runs 026 to
+  028). Caught of 30 over all modules and of 20 in control logic, each draw
+  with its own `--out` on c2638bd:
+
+  | Draw | `nunki_clv` | `nunki_clv_m4` | `nunki_clv_m4_eco` |
+  |---|---|---|---|
+  | default | 28, 18 | 28, 18 | 28, 18 |
+  | seed 2 | 27, 19 | 27, 20 | not run |
+  | seed 3 | 25, 18 (below the bar) | 25, 17 (below the bar) | not run |
+  | seed 4 | 29, 15 | 27, 15 | not run |
+  | seed 5 | 28, 18 | 28, 18 | not run |
 - The bench catches every mutant survivor that a test at the ports was found
-  to reach: seed 3's zero test at exponent 4 (case `small`) and block-buffer
-  read beside a write (a paced job whose meetings an own monitor run counts,
-  10 at both levels), seed 5's site count above 4,096, first status copy
-  after a fabric reset and sign of a zero sum (case `zeros`), and seed 2's
-  infinite reciprocal of a zero pivot (case `pivot`), factor unit left
-  running by a core reset and field slot overrun. Every other survivor has a
-  reason in tb/README.rst. The bench keeps its twelve runs, about 4 s in
-  Verilator on the RTL.
+  to reach (release 1.3.1, record 020); every other survivor has a reason in
+  tb/README.rst.
 - The FRAME change (record 016): eight spare cells of group `spare_r0c0` and
   two moved pins of one read-multiplexer cell, no cell added, removed, moved
   or resized, fill included; V5 to M9, pins, outline and clock tree
   unchanged; 17 nets rerouted, exactly the nets that the change connects.
-- CI, 16 steps with the meeting count, passed from a clean clone with an
-  empty HOME, in 17 minutes for 0419111 and 15 for 6ecd5f3 (record 020).
+- CI, 16 steps with the meeting count and the late-reset window, passed from
+  a clean clone with an empty HOME, in 18 minutes for 93dbe09, beside the release runs (record 026).
 
 Open, rows of signoff/pending added after the release commit:
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
   and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
   judged unreachable at the ports in tb/README.rst. The default draw and
   seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
-  level (record 020).
+  level (record 026).
+- Review findings S1, S4 and S5 belong to release 1.4, the 1.0 GHz speed
+  grade, which is not built yet (doc/design_review.rst).
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
@@ -138,12 +168,13 @@ What the sign-off left out, from its notes, at every level:
   serves both corners, and glitch power is left out.
 
 Known weaknesses: two mutants of each level's default draw survive, which no
-test at the ports is known to reach (tb/README.rst says why for each); two
-new tests hang on fixed cycle offsets per multiplier count, the paced job that
-makes the block buffer's read meet a write (the meeting count fails if it
-stops doing so) and the core reset late in the factorization, which no own
-check watches, so a change of the factor unit's schedule or of the start
-crossing needs new offsets; and at
+test at the ports is known to reach (tb/README.rst says why for each); the
+late core resets rest on a lead of 2,360 cycles before the first inverse
+beat, which holds while the factorization and the stream keep their cycle
+counts (the late-reset window check fails if it stops doing so), and a
+factor unit left out of the reset shows only in some of the twenty rounds,
+5 of them at 1.000 ns and two multipliers; the bench was run at 1.111 and
+1.000 ns only; and at
 the ECO level a START pending that lasts one status copy longer would pass,
 since the specification bounds it from below only; the ECO leaves the frame
 bit's old branch to the read multiplexer on M4 to M7 as a stub on its net,
@@ -182,7 +213,7 @@ top-level owner, with the derivative's figures beside `nunki_clv`'s.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 025, 024 and 023 (signoff_excerpt*.txt) |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 028, 027 and 026 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |
@@ -208,15 +239,16 @@ first.
 
 - `make ci`: the test command, run by continuous integration in about 20
   minutes: the model's self-test, `signoff run --only
-  lock,design,bench,coverage,mutants`, the block buffer's meeting count and
-  its test, the flow through placement with its
+  lock,design,bench,coverage,mutants`, the block buffer's meeting count, the
+  late-reset window and the reader of the level's periods with their tests,
+  the flow through placement with its
   checks of constraints, macros and supplies and of the floorplan and scan
   settings, equivalence of the placed netlist with the RTL, early sign-off of
   the placed design, and the reset and scan simulations; then, for
   `nunki_clv_m4`, `signoff run --only lock,design,bench`, the flow through
   placement with its checks, equivalence, early sign-off and the reset and
-  scan simulations; then the ECO level's patches and its `signoff run --only
-  lock,design,bench`.
+  scan simulations; then the ECO level's patches with their test on a moved
+  hunk context, and its `signoff run --only lock,design,bench`.
 - `make signoff`: rebuilds to GDS and runs the whole sign-off, compared with
   runs/signoff.csv, and the project's own checks (about 50 minutes from a
   clean checkout). `make signoff RELEASE=1` adds the release bars and, with no
@@ -230,5 +262,10 @@ first.
 - `make bench-meet`, `make test-bench-meet`: the backpressure run with a
   monitor inside the design that counts the block buffer's read-write
   meetings, and its test on a run without them.
+- `make bench-late`, `make test-bench-late`: the core_reset run with a
+  monitor inside the design that holds each late core reset to the
+  factorization window, and its test on late resets moved out of it.
+- `make -f tb/bench.mk bench BENCH_PERIOD_NS=1.000`: the bench at another
+  core period; by default make takes the level's (`make level-clock`).
 - `make place`, `make route`, `make gds`: the flow to a stage, under build/.
 - `python3 model/gen_cases.py`: regenerates tests/cases.

@@ -83,7 +83,8 @@ in ``core_reset`` (67 us to 324 us at two multipliers) and ``backpressure``
 4,284 and 2,457 cycles a site, link read 4 and pivot loop 14 (row 5: 9).
 The last link beat to the first inverse beat takes 6,914 cycles at two
 multipliers and 4,970 at four at both periods, and the late resets fall
-4,554 to 4,573 and 2,610 to 2,629 cycles after the last link beat.
+4,555 to 4,574 and 2,611 to 2,630 cycles after the last link beat, as the run
+prints them (the fall comes at the edge after the wait ends).
 
 The late-reset window
 ---------------------
@@ -91,9 +92,11 @@ The late-reset window
 With the factor unit's local reset stuck at 0 (seed 2 mutant 94) written
 into a copy of the RTL:
 
-- One late reset swept one cycle at a time from 4,530 to 4,720 cycles after
-  the last link beat at 1.111 ns and two multipliers, and over 181 cycles
-  around the moment at both periods and multiplier counts: the job after the
+- One late reset swept one cycle at a time, its wait ending 4,530 to 4,720
+  cycles after the last link beat at 1.111 ns and two multipliers, and over
+  151 cycles from the bench's moment on at both periods and multiplier
+  counts (an earlier sweep to 30 cycles before the moment hung on an
+  unsigned sum, fixed before the commit, and was not repeated): the job after the
   reset fails only for resets in the unscaled work of rows 4 and 5 of
   column 1 or 2, before the column's pivot, in windows of up to six cycles.
   At 1.111 ns the windows are the same at both multiplier counts, shifted by

@@ -3,8 +3,10 @@ set out $::env(SYNTH_DIR)
 
 set_thread_count $::env(THREADS)
 
-# slow corner, three thresholds; the macros come last because the first file sets the units
-foreach vt {R L SL} {
+# slow corner, the level's thresholds (all three unless it names fewer); the macros come last because
+# the first file sets the units
+set thresholds [expr {[info exists ::env(SYNTH_THRESHOLDS)] && $::env(SYNTH_THRESHOLDS) ne "" ? $::env(SYNTH_THRESHOLDS) : {R L SL}}]
+foreach vt $thresholds {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz

@@ -10,7 +10,7 @@ ROUTE_HOOK := tools/route_hook.tcl
 # synthesis: $(1) is the netlist, $(2) the log
 define run_synthesis
 PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(dir $(1)) THREADS=$(THREADS) TOP=$(TOP) NUM_MULT=$(NUM_MULT) \
-SYNTH_KEEP_MODULES="$(KEEP_MODULES)" RTL_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+SYNTH_KEEP_MODULES="$(KEEP_MODULES)" SYNTH_THRESHOLDS="$(SYNTH_THRESHOLDS)" RTL_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
 $(SYNTHESIS) tools/synth.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 

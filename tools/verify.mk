@@ -31,8 +31,13 @@ verify: eqcheck scan-sim reset-sim
 equivalence: eqcheck
 test-verify: test-eqcheck test-scan-sim test-scan-trace test-reset-sim
 
-# placed netlist; a level with a metal-only change writes its final netlist with the change instead
-ifndef ECO_BASE
+# placed netlist; a level with a metal-only change writes its final netlist with the change instead,
+# and a level with VERIFY_FINAL checks its final netlist
+ifdef VERIFY_FINAL
+$(VERIFY_NETLIST): $(BUILD)/final/$(TOP).def
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/final/$(TOP).v $@
+else ifndef ECO_BASE
 $(VERIFY_NETLIST): $(BUILD)/place/placed.odb flow/netlist.tcl
 	@mkdir -p $(dir $@)
 	BUILD_DIR=$(BUILD) NETLIST_FILE=$@ $(LAYOUT) flow/netlist.tcl > $(VERIFY)/netlist/netlist.log 2>&1 || \

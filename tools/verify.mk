@@ -32,11 +32,12 @@ equivalence: eqcheck
 test-verify: test-eqcheck test-scan-sim test-scan-trace test-reset-sim
 
 # placed netlist; a level with a metal-only change writes its final netlist with the change instead,
-# and a level with VERIFY_FINAL checks its final netlist
+# and a level with VERIFY_FINAL checks its final netlist without the fill cells, which have no model
 ifdef VERIFY_FINAL
 $(VERIFY_NETLIST): $(BUILD)/final/$(TOP).def
 	@mkdir -p $(dir $@)
-	cp $(BUILD)/final/$(TOP).v $@
+	grep -v -E '^ *FILLER(xp5)?_ASAP7_75t_(R|L|SL) [A-Za-z0-9_]+ \(\);$$' $(BUILD)/final/$(TOP).v > $@
+	! grep -q -m 1 FILLER $@ || { echo "fill cells left in $@"; exit 1; }
 else ifndef ECO_BASE
 $(VERIFY_NETLIST): $(BUILD)/place/placed.odb flow/netlist.tcl
 	@mkdir -p $(dir $@)

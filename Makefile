@@ -1,6 +1,7 @@
 TOP := nunki_clv
 
-# levels: the released block, and its derivative with four multipliers in a build folder of its own
+# levels: the released block, its derivative with four multipliers in a build folder of its own, the
+# derivative's metal-only change, and its 1.0 GHz speed grade
 LEVEL ?= nunki_clv
 ifeq ($(LEVEL),nunki_clv)
 NUM_MULT := 2
@@ -11,6 +12,7 @@ NUM_MULT := 4
 BUILD ?= build/nunki_clv_m4_eco
 LEVEL_SETTINGS := flow/nunki_clv_m4.tcl
 ECO_BASE := build/nunki_clv_m4
+PATCHED_COPIES := 1
 SPARES_USED = $(BUILD)/frame/spares_used.txt
 SPARES_START = $(BUILD)/base/$(TOP).def
 VERIFY_NETLIST = $(BUILD)/verify/netlist/final.v
@@ -20,10 +22,23 @@ else ifeq ($(LEVEL),nunki_clv_m4)
 NUM_MULT := 4
 BUILD ?= build/nunki_clv_m4
 LEVEL_SETTINGS := flow/nunki_clv_m4.tcl
+else ifeq ($(LEVEL),nunki_clv_m4_1ghz)
+# the derivative with the FRAME change, from patched copies of the RTL and bench, laid out anew for 1.000 ns
+NUM_MULT := 4
+BUILD ?= build/nunki_clv_m4_1ghz
+LEVEL_SETTINGS := flow/nunki_clv_m4_1ghz.tcl
+LEVEL_SETTINGS_BASE := flow/nunki_clv_m4.tcl
+LEVEL_FUNC_SDC := constraints/func_1ghz.sdc
+SYNTH_THRESHOLDS := R L
+PATCHED_COPIES := 1
+DROPIN_BASE := build/nunki_clv_m4
+PIN_TABLE_LEVEL := nunki_clv_m4
+VERIFY_FINAL := 1
+VERIFY_NETLIST = $(BUILD)/verify/netlist/final.v
 else
 $(error no level $(LEVEL))
 endif
-SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS)))
+SETTINGS := $(subst $(eval) ,:,$(strip flow/settings.tcl $(LEVEL_SETTINGS_BASE) $(LEVEL_SETTINGS)))
 # the bench of the base levels in each level's build folder, at the level's multiplier count
 ifndef ECO_BASE
 BENCH_DIR := $(BUILD)/bench
@@ -36,12 +51,12 @@ LEVEL_CONFIG := signoff/$(LEVEL).toml
 LEVEL_PERIOD_NS = $(eval LEVEL_PERIOD_NS := $(shell $(PYTHON) scripts/level_clock.py $(LEVEL_CONFIG) func))$(LEVEL_PERIOD_NS)
 SHIFT_PERIOD_NS = $(eval SHIFT_PERIOD_NS := $(shell $(PYTHON) scripts/level_clock.py $(LEVEL_CONFIG) shift))$(SHIFT_PERIOD_NS)
 BENCH_LEVEL_CONFIG := $(LEVEL_CONFIG)
-PICTURE_SUFFIX := $(if $(ECO_BASE),_m4_eco,$(if $(LEVEL_SETTINGS),_m4))
+PICTURE_SUFFIX := $(if $(ECO_BASE),_m4_eco,$(if $(DROPIN_BASE),_m4_1ghz,$(if $(LEVEL_SETTINGS),_m4)))
 export LEVEL_SETTINGS
-FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/platform.tcl
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS_BASE) $(LEVEL_SETTINGS) flow/platform.tcl
 RTL_SOURCES := rtl/nunki_pkg.sv $(filter-out rtl/nunki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL ?= $(if $(ECO_BASE),$(addprefix $(BUILD)/,$(RTL_SOURCES)),$(RTL_SOURCES))
-FUNC_SDC := constraints/func.sdc
+RTL ?= $(if $(PATCHED_COPIES),$(addprefix $(BUILD)/,$(RTL_SOURCES)),$(RTL_SOURCES))
+FUNC_SDC := $(or $(LEVEL_FUNC_SDC),constraints/func.sdc)
 SHIFT_SDC := constraints/shift.sdc
 KEEP_MODULES := nunki_sync nunki_reset_sync nunki_clock_gate
 PYTHON ?= python3
@@ -49,6 +64,18 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
+
+# the grade's own checks on the bench run its patched copies
+ifdef PATCHED_COPIES
+ifndef ECO_BASE
+BENCH_RTL := $(RTL)
+override BENCH_TB := $(addprefix $(BUILD)/,tb/nunki_link_source.sv tb/nunki_inv_sink.sv tb/nunki_ahb_master.sv tb/nunki_clv_tb.sv)
+override MEET_TB := $(BUILD)/tb/meet/nunki_meet_tb.sv
+override LATE_TB := $(BUILD)/tb/late/nunki_late_tb.sv
+SIM_RTL := $(RTL)
+override SIM_TB := $(BENCH_TB)
+endif
+endif
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -74,6 +101,27 @@ define hash_inputs
 endef
 
 FORCE:
+
+# A level built from patched copies applies the patches of eco/ to copies of the RTL and bench in its
+# build folder, with no fuzz, and synthesis hashes the copies, so they come first.
+ifdef PATCHED_COPIES
+ECO_PATCHES := eco/nunki_regs.patch eco/nunki_clv_tb.patch
+
+$(BUILD)/patched/inputs.sha: FORCE
+	$(call hash_inputs,$@,$(ECO_PATCHES) $(RTL_SOURCES) $(sort $(shell find tb -type f)))
+
+$(RTL) &: $(BUILD)/patched/inputs.sha
+	rm -rf $(BUILD)/rtl $(BUILD)/tb
+	cp -r rtl tb $(BUILD)/
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_regs.patch
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_clv_tb.patch
+	touch $(RTL)
+
+$(BUILD)/synth/inputs.sha: $(RTL)
+
+.PHONY: patched-copies
+patched-copies: $(RTL)
+endif
 
 # synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
@@ -110,7 +158,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 pdn: $(BUILD)/pdn/pdn.odb
 
 # scan flops
-SCAN_INPUTS := $(BUILD)/pdn/pdn.odb $(SYNTH_NETLIST) flow/scan.tcl $(FLOW_COMMON)
+SCAN_INPUTS := $(BUILD)/pdn/pdn.odb $(SYNTH_NETLIST) flow/scan.tcl flow/thresholds.tcl $(FLOW_COMMON)
 
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
 	$(call hash_inputs,$@,$(SCAN_INPUTS))
@@ -158,12 +206,12 @@ test-check: $(BUILD)/place/placed.odb
 check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
 	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
-	  --pins doc/integration.rst --level $(LEVEL)
+	  --pins doc/integration.rst --level $(or $(PIN_TABLE_LEVEL),$(LEVEL))
 
 test-check-floorplan: $(BUILD)/place/placed.odb
 	$(PYTHON) scripts/test_check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
 	  --placed $(BUILD)/place/placed.def --netlist $(SYNTH_NETLIST) --settings $(SETTINGS) \
-	  --pins doc/integration.rst --level $(LEVEL) --work $(BUILD)/check
+	  --pins doc/integration.rst --level $(or $(PIN_TABLE_LEVEL),$(LEVEL)) --work $(BUILD)/check
 
 ci-flow: check test-check check-floorplan test-check-floorplan
 
@@ -237,21 +285,10 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 else
 # The FRAME change in metal alone, on the derivative's final DEF of release 1.2, which the base
 # level's unchanged scripts rebuild and whose digest the change checks before it starts. The RTL
-# and the testbench of this level are copies with the patches of eco/ applied.
-ECO_PATCHES := eco/nunki_regs.patch eco/nunki_clv_tb.patch
+# and the testbench of this level are patched copies.
 ECO_BASE_DEF := $(ECO_BASE)/final/$(TOP).def
 ECO_DIGEST := runs/nunki_clv_m4_release_1.2.sha256
 FRAME := $(BUILD)/frame
-
-$(BUILD)/patched/inputs.sha: FORCE
-	$(call hash_inputs,$@,$(ECO_PATCHES) $(RTL_SOURCES) $(sort $(shell find tb -type f)))
-
-$(RTL) &: $(BUILD)/patched/inputs.sha
-	rm -rf $(BUILD)/rtl $(BUILD)/tb
-	cp -r rtl tb $(BUILD)/
-	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_regs.patch
-	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch --fuzz=0 < eco/nunki_clv_tb.patch
-	touch $(RTL)
 
 eco-patches: $(RTL)
 
@@ -272,9 +309,6 @@ test-eco-patches:
 	@patch -d $(ECO_PATCH_TEST) -p1 -s --no-backup-if-mismatch --fuzz=0 --dry-run < eco/nunki_clv_tb.patch || \
 	  { echo "FAIL test-eco-patches: the bench patch does not apply to the bench with no fuzz"; exit 1; }
 	@echo "PASS test-eco-patches: the bench patch applies with no fuzz and fails once a hunk's context moves ($$(grep -c FAILED $(ECO_PATCH_TEST)/moved.log) hunk failed)"
-
-# synthesis hashes the patched copies, so they come first
-$(BUILD)/synth/inputs.sha: $(RTL)
 
 $(ECO_BASE_DEF): FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 final
@@ -438,6 +472,10 @@ ifndef ECO_BASE
 OWN_CHECKS := clock-report check-utilization slvt-share check-busplan check-floorplan check-spares bench-meet bench-late
 OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check-busplan test-check-spares test-bench-meet \
 	test-bench-late test-level-clock
+# a drop-in speed grade: the derivative's outline and pins, and its final netlist against the patched RTL
+ifdef DROPIN_BASE
+OWN_CHECKS += check-dropin equivalence scan-sim reset-sim
+endif
 else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
 # equivalence, scan and reset simulations run on the changed netlist
@@ -460,15 +498,15 @@ level-clock:
 test-level-clock: level-clock
 	@mkdir -p $(LEVEL_CLOCK_TEST)
 	@$(PYTHON) -c "import json, sys, tomllib; c = tomllib.load(open(sys.argv[1], 'rb')); out = sys.argv[2]; \
-	  d = json.load(open(c['design'])); d['clocks'][0]['period_ns'] = 1.0; json.dump(d, open(out + '/design.json', 'w')); \
+	  d = json.load(open(c['design'])); d['clocks'][0]['period_ns'] = 0.9; json.dump(d, open(out + '/design.json', 'w')); \
 	  lines = open(c['include']).read().replace('modes = [\"shift\"]', 'modes = [\"scan\"]'); \
 	  open(out + '/limits_no_shift.toml', 'w').write(lines); \
 	  open(out + '/core_moved.toml', 'w').write('include = \"%s\"\ndesign = \"%s/design.json\"\n' % (c['include'], out)); \
 	  open(out + '/no_shift.toml', 'w').write('include = \"%s/limits_no_shift.toml\"\ndesign = \"%s\"\n' % (out, c['design']))" \
 	  $(LEVEL_CONFIG) $(LEVEL_CLOCK_TEST)
 	@$(PYTHON) scripts/level_clock.py $(LEVEL_CLOCK_TEST)/core_moved.toml func > $(LEVEL_CLOCK_TEST)/core_moved.log 2>&1; \
-	grep -q "core_clk at 1.0 ns, the limits at" $(LEVEL_CLOCK_TEST)/core_moved.log || \
-	  { echo "FAIL test-level-clock: a core clock of 1.0 ns against the limits did not fail"; cat $(LEVEL_CLOCK_TEST)/core_moved.log; exit 1; }
+	grep -q "core_clk at 0.9 ns, the limits at" $(LEVEL_CLOCK_TEST)/core_moved.log || \
+	  { echo "FAIL test-level-clock: a core clock of 0.9 ns against the limits did not fail"; cat $(LEVEL_CLOCK_TEST)/core_moved.log; exit 1; }
 	@$(PYTHON) scripts/level_clock.py $(LEVEL_CLOCK_TEST)/no_shift.toml shift > $(LEVEL_CLOCK_TEST)/no_shift.log 2>&1; \
 	grep -q "not one period for core_clk in mode shift" $(LEVEL_CLOCK_TEST)/no_shift.log || \
 	  { echo "FAIL test-level-clock: limits without a shift clock did not fail"; cat $(LEVEL_CLOCK_TEST)/no_shift.log; exit 1; }
@@ -482,8 +520,9 @@ test-own-checks: $(OWN_TESTS)
 SIGNOFF_JOBS := 8
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 
-# At a release, with no level named, every level in turn.
-RELEASE_LEVELS := nunki_clv_m4_eco nunki_clv_m4 nunki_clv
+# At a release, with no level named, every level in turn, the speed grade last since its drop-in check
+# reads the derivative's views.
+RELEASE_LEVELS := nunki_clv_m4_eco nunki_clv_m4 nunki_clv nunki_clv_m4_1ghz
 
 ifeq ($(if $(RELEASE),$(origin LEVEL)),file)
 signoff:
@@ -501,13 +540,16 @@ endif
 signoff-record: $(FINAL_GDS) $(if $(ECO_BASE),$(SYNTH_NETLIST) $(RTL))
 	signoff run signoff/$(LEVEL).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
-# any target for the derivative: make signoff-m4, make views-m4, make place-m4; and for the
-# derivative's metal-only change: make signoff-eco, make views-eco
+# any target for the derivative: make signoff-m4, make views-m4, make place-m4; for the
+# derivative's metal-only change: make signoff-eco, make views-eco; for the speed grade: make signoff-1ghz
 %-m4: FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $*
 
 %-eco: FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4_eco $*
+
+%-1ghz: FORCE
+	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4_1ghz $*
 
 # layout pictures: the placed cells by unit (the unit map below), and the routed design
 doc/layout$(PICTURE_SUFFIX).png: $(FINAL_DEF) flow/image.tcl

@@ -125,11 +125,12 @@ VIEWS_SDC_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS
 VIEWS_REPORTS := $(VIEWS_CHECK)/lef.rpt $(VIEWS_CHECK)/netlist.rpt $(VIEWS_SDC_REPORTS) \
 	$(VIEWS_CHECK)/liberty_SS.rpt $(VIEWS_CHECK)/liberty_FF.rpt
 
-# A metal-only change leaves the abstract as the base level's. The writer lists the pins in the
-# order of the database, which reading the DEF back changes, so pins compare by name; a copy with
-# one supply strap 1 nm longer must fail.
-ifdef ECO_BASE
-VIEWS_BASE_LEF := $(ECO_BASE)/views/$(TOP).lef
+# A metal-only change leaves the abstract as the base level's, and a drop-in speed grade must have the
+# same outline and pins. The writer lists the pins in the order of the database, which reading the DEF
+# back changes, so pins compare by name; a copy with one supply strap 1 nm longer and a copy with the
+# first signal pin moved by one pin pitch must fail.
+ifneq ($(ECO_BASE)$(DROPIN_BASE),)
+VIEWS_BASE_LEF := $(or $(ECO_BASE),$(DROPIN_BASE))/views/$(TOP).lef
 
 $(VIEWS_BASE_LEF): FORCE
 	$(MAKE) --no-print-directory LEVEL=nunki_clv_m4 $@
@@ -140,8 +141,19 @@ $(VIEWS_CHECK)/lef_base.rpt: $(VIEWS_LEF) $(VIEWS_BASE_LEF) scripts/compare_lef.
 	perl -pe 's/^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)/$$1 . ($$2 + 0.001)/e if /^\s*RECT / && !$$done++' $(VIEWS_LEF) > $(VIEWS_CHECK)/lef_faulty.lef
 	if $(PYTHON) scripts/compare_lef.py $(VIEWS_CHECK)/lef_faulty.lef $(VIEWS_BASE_LEF) > $(VIEWS_CHECK)/lef_faulty.log; then \
 	  echo "the LEF comparison passed a strap 1 nm longer"; exit 1; fi
-	{ cat $@.new; echo "against the base level's $(VIEWS_BASE_LEF); a copy with one strap 1 nm longer fails"; } > $@
+	perl -pe '$$pin = 1 if /^\s*USE SIGNAL ;/; if ($$pin && !$$done && s/^(\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)/$$1 . ($$2 + 0.192) . $$3 . ($$4 + 0.192)/e) { $$done = 1 }' \
+	  $(VIEWS_LEF) > $(VIEWS_CHECK)/lef_moved.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_CHECK)/lef_moved.lef
+	if $(PYTHON) scripts/compare_lef.py $(VIEWS_CHECK)/lef_moved.lef $(VIEWS_BASE_LEF) > $(VIEWS_CHECK)/lef_moved.log; then \
+	  echo "the LEF comparison passed a pin moved by one pitch"; exit 1; fi
+	grep -q "^FAIL pin .* differs" $(VIEWS_CHECK)/lef_moved.log
+	{ cat $@.new; echo "against $(VIEWS_BASE_LEF); a copy with one strap 1 nm longer and a copy with $$(sed -n 's/^FAIL pin \(.*\) differs/\1/p' $(VIEWS_CHECK)/lef_moved.log) moved by 0.192 um fail"; } > $@
 	rm $@.new
+
+# the drop-in check of a speed grade, among its own checks
+.PHONY: check-dropin
+check-dropin: $(VIEWS_CHECK)/lef_base.rpt
+	@cat $<
 
 VIEWS_REPORTS += $(VIEWS_CHECK)/lef_base.rpt
 endif

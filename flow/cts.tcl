@@ -63,7 +63,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net ahead of the leaf of its
 # clock's tree nearest to it. It then sits as deep in the tree as the registers, and no leaf takes
-# the SRAM's pin and wire on top of its registers.
+# the SRAM's pin and wire on top of its registers. Where the SRAM buffers already placed count as
+# leaves, a row of SRAMs hangs on one feed net; sram_clock_register_leaves takes register leaves alone.
+# sram_clock_buffer, where set, replaces the leaf's size for every SRAM buffer, and sram_feed_buffer
+# is the least size of a feed's driver.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -102,6 +105,7 @@ dict for {pin root} $sram_clocks {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   foreach leaf [leaf_nets $root] {
+    if {[info exists sram_clock_register_leaves] && $sram_clock_register_leaves && [string match clknet_sram_* [$leaf getName]]} continue
     lassign [[driver_of $leaf] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -111,7 +115,8 @@ dict for {pin root} $sram_clocks {
   }
   set leaf_buffer [driver_of $nearest]
   set feed [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set sram_master [expr {[info exists sram_clock_buffer] ? [$db findMaster $sram_clock_buffer] : [$leaf_buffer getMaster]}]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
@@ -121,6 +126,15 @@ dict for {pin root} $sram_clocks {
   $pin connect $net
   puts "clock of [[$pin getInst] getName] from [$feed getName], ahead of [$nearest getName]"
   incr sram_index
+  # the feed's driver was sized for its leaves alone; with SRAM buffers on it, it can take a stronger size
+  if {[info exists sram_feed_buffer]} {
+    set feed_driver [driver_of $feed]
+    set stronger [$db findMaster $sram_feed_buffer]
+    if {$feed_driver ne "" && [[$feed_driver getMaster] getWidth] < [$stronger getWidth]} {
+      puts "feed [$feed getName]: [$feed_driver getName] from [[$feed_driver getMaster] getName] to $sram_feed_buffer"
+      $feed_driver swapMaster $stronger
+    }
+  }
 }
 global_connect
 detailed_placement

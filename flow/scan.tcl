@@ -90,6 +90,9 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+if {[info exists vt_fast_units]} {
+  source flow/thresholds.tcl
+}
 global_connect
 
 set report [open $build/scan/scan.rpt w]

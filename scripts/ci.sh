@@ -1,6 +1,6 @@
 #!/bin/bash
 # continuous integration: function, flow through global placement, equivalence and early sign-off,
-# for nunki_clv, then for nunki_clv_m4, then the patches and bench of nunki_clv_m4_eco
+# for nunki_clv, then for nunki_clv_m4, then the patches and bench of nunki_clv_m4_eco, then the speed grade
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -56,6 +56,12 @@ step m4-scan-sim make scan-sim-m4
 # testbench, and the patched bench passes on the patched RTL
 step eco-patches make LEVEL=nunki_clv_m4_eco eco-patches test-eco-patches
 step eco-function verdict build/ci/eco-function signoff run signoff/nunki_clv_m4_eco.toml --only lock,design,bench --out build/ci/signoff-eco-function
+
+# the 1.0 GHz speed grade: the derivative's function with the FRAME change from patched copies, the
+# locked bench at 1.000 ns, the flow through placement and early sign-off
+step 1ghz-flow make ci-flow-1ghz
+step 1ghz-function verdict build/ci/1ghz-function signoff run signoff/nunki_clv_m4_1ghz.toml --only lock,design,bench --out build/ci/signoff-1ghz-function
+step 1ghz-early verdict build/ci/1ghz-early signoff run signoff/nunki_clv_m4_1ghz.toml --early build/nunki_clv_m4_1ghz/place/placed.def --out build/ci/signoff-1ghz-early
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -207,12 +207,12 @@ Releases 1.3.2 and 1.4
 ----------------------
 
 The bench at the level's clock (release 1.3.2) and the 1.0 GHz speed grade of
-``nunki_clv_m4`` (release 1.4, not built yet) were checked against the
+``nunki_clv_m4`` (release 1.4) were checked against the
 requirements, the plan, the derivative's locked limits and the project as
 released, in operation, at limits, resets and mode changes, and against the
-budgets. S2 and S3 belong to release 1.3.2 and are fixed in it; S1, S4 and
-S5 belong to release 1.4, whose level does not exist yet, and are marked so.
-The runs named for S2 and S3 are in runs/, record 026.
+budgets. S2 and S3 belong to release 1.3.2 and are fixed in it, with their
+runs in runs/, record 026. S1, S4 and S5 belong to release 1.4 and are
+fixed in the level ``nunki_clv_m4_1ghz``, with their runs in record 029.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +230,14 @@ The runs named for S2 and S3 are in runs/, record 026.
        the 1.0 GHz part comes only at the next start. The base bench even
        expects the read-only bit.
      - high
-     - Release 1.4: the grade is built from copies of the locked RTL with
-       the ECO level's RTL patch applied, and is judged by the base bench
-       with the ECO level's bench patch, both locked. The integration notes
-       are to say that FRAME is write-1-to-clear on both parts of the
-       derivative.
-     - release 1.4: the ECO level's FRAME tests in the grade's sign-off
-       bench, and its equivalence run against the patched RTL (not run yet)
+     - The grade is built from copies of the locked RTL with the ECO
+       level's RTL patch applied, and is judged by the base bench with the
+       ECO level's bench patch, both locked (``PATCHED_COPIES`` in the
+       Makefile). The integration notes say that FRAME is write-1-to-clear
+       on both parts of the derivative.
+     - the ECO level's FRAME tests in the grade's sign-off bench (bench and
+       gatesim) and the project's equivalence check of the grade's final
+       netlist against the patched RTL, EQUIVALENT (record 029)
    * - S2
      - The bench drew ``core_clk`` at a fixed 1,111 ps and was to be locked
        before it had run at 1.000 ns. The core reset's phase stepped 0.25 ns
@@ -279,16 +280,19 @@ The runs named for S2 and S3 are in runs/, record 026.
        ``scan_out[8]`` are timed on ``fabric_clk`` at 666.6 ps, and the
        limits take 30% against the port's own clock.
      - medium
-     - Release 1.4: 300 ps for the core-clock ports only.
-     - release 1.4: the sign-off's sdc check at the grade (not run yet)
+     - constraints/func_1ghz.sdc gives 300 ps to the core-clock ports only,
+       and 666.6 ps to ``fabric_rst_n``, ``scan_in[8]`` and ``scan_out[8]``.
+     - the sign-off's sdc check at the grade (record 029)
    * - S5
      - The skew lever ignored the port-register window: moving the inverse
        output registers' clock 25 ps early to close an output path puts them
        about 35 ps from the mean arrival against a 30 ps window, and
        insertion has 12.8 ps left at the derivative.
      - medium
-     - Release 1.4: port paths close by sizing, threshold voltage and
-       placement only, and any skew spent elsewhere keeps the port registers
-       within 30 ps of the recomputed mean arrival.
-     - release 1.4: the sign-off's clocks check and the project's clock
-       report at the grade (not run yet)
+     - Port paths close by sizing, threshold voltage and placement only, and
+       any skew spent elsewhere keeps the port registers within 30 ps of the
+       recomputed mean arrival. The grade closed without spending skew, and
+       no port register's clock was moved.
+     - the sign-off's clocks check and the project's clock report at the
+       grade: port registers within 12.2 ps of each other against the mean
+       arrival's 30 ps window, insertion 335.2 ps (record 029)

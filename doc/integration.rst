@@ -916,6 +916,53 @@ The spares used, from the ECO's list:
 The group keeps 8 unused cells (an inverter, both buffers, a NAND, the OAI,
 the XOR and both tie cells), and every other group is untouched.
 
+The 1.0 GHz speed grade nunki_clv_m4_1ghz
+-----------------------------------------
+
+``nunki_clv_m4_1ghz`` is a drop-in replacement for ``nunki_clv_m4`` in the
+same slot, for solver cores at 1.0 GHz. It has the derivative's function
+with ERROR.FRAME write-1-to-clear, as at ``nunki_clv_m4_eco``, so software
+sees the same registers on both parts of the derivative: a write of 1 to
+ERROR bit 0 clears FRAME on the ECO part and on the grade alike. It is
+laid out anew from its own synthesis, so its netlist, masks and timing
+views are its own. Its views are built with ``make views-1ghz`` under
+build/nunki_clv_m4_1ghz/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against ``nunki_clv_m4``
+   * - outline, pins, supply pins, M8 and M9 mesh
+     - the same: its LEF equals the derivative's line for line, pins in any
+       order (``make check-dropin-1ghz``)
+   * - ``core_clk``
+     - 1.000 ns at SS, with 33 ps setup and 8 ps hold uncertainty;
+       ``fabric_clk`` stays 2.222 ns, asynchronous; both 10 ns in ``shift``
+   * - link stream inputs and ``link_tready``
+     - 610 ps outside the block, measured from the mean clock arrival at the
+       block's registers, which leaves 357 ps inside after uncertainty
+   * - inverse stream outputs and ``inv_tready``
+     - 445 ps outside, which leaves 522 ps inside
+   * - AHB-Lite
+     - 1,000 ps outside on ``fabric_clk``, as before
+   * - scan ports on the core clock, ``test_mode``, ``scan_en``,
+       ``core_rst_n``
+     - 300 ps (30% of the core period)
+   * - ``fabric_rst_n``, ``scan_in[8]``, ``scan_out[8]``
+     - 666.6 ps on ``fabric_clk``, as before
+   * - cycles a site, latencies, scan chains
+     - the derivative's: 2,457 cycles a site (2.46 us at 1.000 ns), link read
+       4 cycles, pivot loop 14 cycles, nine chains
+   * - thresholds
+     - 16.1% LVT and 3.4% SLVT of the cells, against 8.2% and 4.4% at the
+       derivative
+
+The neighbours meet the budgets above at 1.0 GHz: the memory subsystem's
+link stream arrives within 610 ps of the block's clock, the solver core
+takes the inverse stream within 445 ps, and the clock spine delivers
+``core_clk`` at the southwest corner with the uncertainty above.
+
 Left to the top level
 ---------------------
 

@@ -307,3 +307,23 @@ build/ (record 020).
      - 0 (router and deck, 101 of 504 windows)
      - 12,434
      - 026-release.rst
+   * - 029 ``nunki_clv_m4_1ghz``, first measurement: release 1.2's routed ``nunki_clv_m4`` timed with the grade's SDC
+     - aea13f0 (working build)
+     - timing of the routed DEF at 1.000 ns
+     - -82.7
+     - -20,093
+     - +36.7 (SS)
+     - not routed again
+     - not run
+     - as ``nunki_clv_m4``
+     - 029-speed-grade.rst
+   * - 029 ``nunki_clv_m4_1ghz``, attempt 1 and the SRAM clock feeds
+     - aea13f0 (working build)
+     - GDS, ``make signoff-record``, SIGNOFF PASS
+     - +31.2
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,328
+     - 029-speed-grade.rst

@@ -25,26 +25,37 @@ routed, and doc/layout_placed.png and doc/layout.png show `nunki_clv`.
 A third level, `nunki_clv_m4_eco`, is `nunki_clv_m4` of release 1.2 after a
 change in metal alone: ERROR.FRAME clears on a write of 1, built from eight
 spare cells in the southwest corner (doc/layout_frame_eco.png shows the
-changed nets).
+changed nets). A fourth, `nunki_clv_m4_1ghz`, is the 1.0 GHz speed grade of
+the derivative: the same function with the FRAME change, laid out anew for a
+1,000 ps core clock in the derivative's outline and pins (doc/layout_m4_1ghz.png
+and doc/layout_placed_m4_1ghz.png).
 
-**Release 1.3.2 is commit 93dbe09.** Its bench runs the core clock at the
-period that sign-off passes it (`+period_ns`, 1.111 ns when absent) with
-every delay after an edge a fraction of its clock's period, and its two timed
-tests take their moments from events at the ports: the meeting job's sink
-release counts from the turn's last link beat across the whole turn, and
-twenty late core resets fall a measured latency less a lead after their
-job's last link beat, each held to the factorization window by a new own
-check. The project's own simulations take the level's periods from its
-sign-off configuration, and the ECO level's bench patch is made again and
-applied with no fuzz. RTL, constraints, flow and layouts are release 1.3's.
-In a clean clone of 93dbe09 with build/ empty, `make signoff RELEASE=1`
-rebuilt every level from synthesis and gave SIGNOFF PASS at all three levels
-(runs 026, 027 and 028), and the project's own checks passed at every level.
-The synthesized netlists, final DEFs and final netlists of all three levels
-are byte-identical to release 1.3's (runs/release_1.3.sha256). The bench,
-its meeting count and late-reset window, and the ECO level's patched bench
-pass at 1.000 ns as at 1.111 ns, at two and at four multipliers. Record 026
-has the runs.
+**Release 1.4 adds the speed grade `nunki_clv_m4_1ghz`** (record 029). It
+is built from copies of the locked RTL and bench with both patches of eco/
+applied, so that FRAME is write-1-to-clear on both parts of the derivative,
+and is judged at 1.000 ns with 300 ps on the core-clock ports and 666.6 ps
+kept on the fabric-clock ports. Timed at 1.000 ns, the derivative's routed
+layout missed by 82.7 ps in arithmetic paths that were already mostly LVT
+and SLVT, behind RVT scan flops. Synthesis at 1.000 ns with RVT and LVT, a
+threshold plan that maps the reciprocal, the multiplier array and the FP
+adders to LVT, flops included, and SRAM clock buffers fed from stronger
+drivers closed it in the first attempt: the sign-off run that recorded the
+grade's figures (run 029, in the working build of the commit after
+aea13f0) gave SIGNOFF PASS with +31.2 ps of setup, +13.4 ps of hold, 3.4%
+SLVT and 76.6 mW on the workload, 3.8 mW more than the derivative at
+900 MHz, all of it dynamic. The release runs of all four levels from a
+clean clone are the next step; until they pass, release 1.3.2 (commit
+93dbe09, runs 026 to 028, record 026) is the signed-off release of the other
+three levels.
+
+Release 1.3.2 is commit 93dbe09. Its bench runs the core clock at the
+period that sign-off passes it, and its two timed tests take their moments
+from events at the ports. In a clean clone of 93dbe09 with build/ empty,
+`make signoff RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF
+PASS at all three levels (runs 026, 027 and 028), and the project's own
+checks passed at every level. The synthesized netlists, final DEFs and final
+netlists of all three levels are byte-identical to release 1.3's
+(runs/release_1.3.sha256).
 
 Releases 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own commits, and no later
@@ -53,29 +64,30 @@ commit rewrites history.
 ## Targets and results
 
 Runs 027, 028 and 026 are the release sign-offs of `nunki_clv_m4`,
-`nunki_clv` and `nunki_clv_m4_eco` in record 026; "its build" means the project's
-own scripts on the build that the run read.
+`nunki_clv` and `nunki_clv_m4_eco` in record 026, and run 029 is the sign-off
+of `nunki_clv_m4_1ghz` that recorded its figures, in record 029; "its build"
+means the project's own scripts on the build that the run read.
 
-| Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` |
-|---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns | +55.1 ps (run 028) | +36.4 ps (run 027) | +36.4 ps (run 026) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 028) | +13.4 ps at FF (run 027) | +13.4 ps at FF (run 026); new paths +37.6 ps at FF (record 016) |
-| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) |
-| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) |
-| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) |
-| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 028) | 1.25% VDD, 1.00% VSS, estimates (run 027) | 1.25% VDD, 1.00% VSS, estimates (run 026) |
-| link read, both banks | at most 6 cycles | 4 (run 028) | 4 (run 027) | 4 (run 026) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 028) | 14, row 5: 9 (run 027) | 14, row 5: 9 (run 026) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 028) | 2,457 (run 027) | 2,457 (run 026) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 028) | 4; 9,828 (run 027) | 4; 9,828 (run 026) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 028) | 76,558 (run 027) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 026) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 028) | 51.7%, 1.592; die 281.124 x 178.200 um (run 027) | the derivative's (run 026) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 026) |
-| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 028) | 28 and 18; 99.5%, 98.9% (run 027) | 28 and 18; 99.5%, 98.9% (run 026) |
-| bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 028) | 72.8 mW, estimate (run 027) | 72.8 mW, estimate (run 026) |
+| Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |
+|---|---|---|---|---|---|
+| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 028) | +36.4 ps (run 027) | +36.4 ps (run 026) | +31.2 ps at 1.000 ns (run 029) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 028) | +13.4 ps at FF (run 027) | +13.4 ps at FF (run 026); new paths +37.6 ps at FF (record 016) | +13.4 ps at FF (run 029) |
+| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 44.6 ps (its build) |
+| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 335.2 ps (its build) |
+| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 12.2 ps (its build) |
+| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 3.4% (its build) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 028) | 1.25% VDD, 1.00% VSS, estimates (run 027) | 1.25% VDD, 1.00% VSS, estimates (run 026) | 1.27% VDD, 1.02% VSS, estimates (run 029) |
+| link read, both banks | at most 6 cycles | 4 (run 028) | 4 (run 027) | 4 (run 026) | 4 (run 029) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 028) | 14, row 5: 9 (run 027) | 14, row 5: 9 (run 026) | 14, row 5: 9 (run 029) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 028) | 2,457 (run 027) | 2,457 (run 026) | 2,457, and 2,457 ns a site at most 2,500 (run 029) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 028) | 4; 9,828 (run 027) | 4; 9,828 (run 026) | 4; 9,828 (run 029) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 028) | 76,558 (run 027) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 026) | 79,667 (run 029) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 028) | 51.7%, 1.592; die 281.124 x 178.200 um (run 027) | the derivative's (run 026) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 026) | none |
+| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 028) | 28 and 18; 99.5%, 98.9% (run 027) | 28 and 18; 99.5%, 98.9% (run 026) | 28 and 18; 99.5%, 98.9% (run 029) |
+| bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) | matches (its build) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 028) | 72.8 mW, estimate (run 027) | 72.8 mW, estimate (run 026) | 76.6 mW, estimate (run 029) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -131,6 +143,11 @@ Closed:
 - The bench catches every mutant survivor that a test at the ports was found
   to reach (release 1.3.1, record 020); every other survivor has a reason in
   tb/README.rst.
+- The speed grade `nunki_clv_m4_1ghz` (record 029): SIGNOFF PASS in run 029
+  at 1.000 ns, after one attempt (threshold plan and synthesis at the new
+  period) and a change of the SRAM clock feeds that brought the insertion
+  delay from 354.1 to 335.2 ps. Review findings S1, S4 and S5 are closed
+  with the runs and checks named in doc/design_review.rst.
 - The FRAME change (record 016): eight spare cells of group `spare_r0c0` and
   two moved pins of one read-multiplexer cell, no cell added, removed, moved
   or resized, fill included; V5 to M9, pins, outline and clock tree
@@ -144,8 +161,12 @@ Open, rows of signoff/pending added after the release commit:
   judged unreachable at the ports in tb/README.rst. The default draw and
   seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
   level (record 026).
-- Review findings S1, S4 and S5 belong to release 1.4, the 1.0 GHz speed
-  grade, which is not built yet (doc/design_review.rst).
+- The release runs of release 1.4 from a clean clone, at all four levels,
+  have not run yet. The grade's own checks on the build of run 029: clock
+  report, SLVT share, bus plan, floorplan and scan settings, spare cells and
+  the drop-in LEF check pass; the equivalence, scan shift and reset
+  simulations passed on the build of attempt 1 (record 029) and run again
+  in the release.
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of

@@ -46,18 +46,18 @@ $(VIEWS_NETLIST) $(VIEWS_POWER_NETLIST) &: $(VIEWS_DIR)/database.sha flow/views_
 $(VIEWS_SPEF) &: $(VIEWS_DIR)/database.sha flow/views_spef.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
 	$(VIEWS_ENV) $(call run_layout,flow/views_spef.tcl,$(VIEWS_LOGS)/spef.log)
 
-# one SDC a mode and corner, each in a session of its own, from the block's own constraints and the
+# one SDC a mode and corner, each in a session of its own, from the level's own constraints and the
 # routed clock tree; $(1) is the mode, $(2) the corner
 # on the parasitics of the sign-off run, so that each picks the reference registers that sign-off picked
 define views_sdc
 VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC_SPEF=$(VIEWS_SIGNOFF_SPEF)/$(2).spef $(VIEWS_ENV) \
-  $(call run_layout,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$(1)_$(2).log,constraints/$(1).sdc)
+  $(call run_layout,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$(1)_$(2).log,$(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)))
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.sdc: constraints/func.sdc $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FUNC_SDC) $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
 	$(call views_sdc,func,$*)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.sdc: constraints/shift.sdc $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(SHIFT_SDC) $(VIEWS_SIGNOFF_SPEF)/%.spef flow/views_sdc.tcl $(VIEWS_SCRIPTS) | $(VIEWS_LOGS)
 	$(call views_sdc,shift,$*)
 
 # one timing model a corner, each in a session of its own, in the functional mode at that corner

@@ -803,6 +803,44 @@ from that DEF. The ECO stage then checks the design rules around the changed
 nets and antennas over the whole layout, and reports the timing of the
 changed paths at SS and FF before and after.
 
+The 1.0 GHz speed grade nunki_clv_m4_1ghz
+-----------------------------------------
+
+Level ``nunki_clv_m4_1ghz`` has the function of ``nunki_clv_m4_eco`` and
+the outline, macro places, pins and M8/M9 mesh of ``nunki_clv_m4``, laid out
+anew for a 1,000 ps core clock. Its RTL and testbench are copies under
+build/nunki_clv_m4_1ghz with both patches of eco/ applied, as at the ECO
+level, so that ERROR.FRAME is write-1-to-clear on both parts of the
+derivative. Cycle counts, latencies and scan chains are the derivative's.
+A site takes 2,457 cycles, 2.46 us at 1.000 ns against 2.73 us at 900 MHz.
+
+Clocks and budgets. ``core_clk`` is 1,000 ps at SS with 33 ps setup and
+8 ps hold uncertainty, and ``fabric_clk`` stays 2,222 ps. The external
+delays are the neighbours' wires and logic and stay as they are, so the
+link inputs keep 1,000 - 610 - 33 = 357 ps inside the block (468 ps at
+900 MHz) and the inverse outputs 1,000 - 445 - 33 = 522 ps (633 ps). The
+ports held at 30% of their clock get 300 ps on ``core_clk``
+(``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``,
+``core_rst_n``) and keep 666.6 ps on ``fabric_clk`` (``fabric_rst_n``,
+``scan_in[8]``, ``scan_out[8]``). The bounds on the reset pins and on the
+crossings become one core period.
+
+Thresholds. Synthesis maps for 1,000 ps with RVT and LVT alone. The scan
+step then moves every cell of the reciprocal, the multiplier array, the
+engine's lane, combine and accumulate adders, the factorization unit and the
+assembler's multiplier and adder to LVT, registers included; at SS an LVT
+scan flop is about 24 ps faster from clock to output and 10 ps shorter in
+setup than an RVT one. Repair may then take SLVT where LVT does not close,
+and sizes cells with slack back to RVT. The SLVT share is aimed at 15% of
+cells or less, well under the 32% limit.
+
+Clock tree. Each SRAM's own clock buffer is fed ahead of the register leaf
+nearest to it, never ahead of another SRAM's buffer, and the driver of
+every net that feeds SRAM buffers is at least a BUFx16f, so that the SRAMs
+of the north bank, the sinks furthest from the clock corner, stay under the
+350 ps insertion limit. Port paths close by sizing, threshold and placement,
+never by moving a port register's clock.
+
 Bus plan
 --------
 

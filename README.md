@@ -227,14 +227,17 @@ from the signed-off database and sign-off's parasitics. `make views-check` reads
 difference (runs/, record views-readback). `make views-m4` and
 `make views-check-m4` do the same for the derivative under
 build/nunki_clv_m4/views, and `make views-eco` and `make views-check-eco`
-for the ECO level, whose check also compares its LEF with the derivative's. doc/integration.rst has the notes for the
-top-level owner, with the derivative's figures beside `nunki_clv`'s.
+for the ECO level, whose check also compares its LEF with the derivative's,
+and `make views-1ghz` and `make views-check-1ghz` for the speed grade, whose
+LEF the same comparison holds to the derivative's. doc/integration.rst has
+the notes for the top-level owner, with the derivative's and the grade's
+figures beside `nunki_clv`'s.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 028, 027 and 026 (signoff_excerpt*.txt) |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 028, 027 and 026 and of the grade's run 029 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |

@@ -383,6 +383,27 @@ the scan and reset simulations on the final netlist failed on the fill
 cells, which have no simulation model, and the own checks now read the
 final netlist without them.
 
+Hand-off views
+--------------
+
+``make views-1ghz`` wrote the grade's views from the database and
+parasitics of run 029. The first ``make views-check-1ghz`` failed every
+standalone SDC of the functional mode by 111 ps of setup: views.mk wrote
+them from constraints/func.sdc, the base period, in place of the level's
+SDC. With the level's SDC (a10c02e) the read-back gives:
+
+- SDC, 24 figures in both modes at SS, TT and FF: within 0.8 ps of the
+  sign-off report (func SS setup +31.2, FF hold +13.4).
+- LEF: 375 pins, layers and outline as in the layout, and equal to the
+  derivative's (``check-dropin``).
+- Netlists: both proved equal to the signed-off netlist.
+- Liberty: 34 of 36 figures within the check's 2 ps; the hold of
+  ``inv_tready`` reads 47.2 ps in the model against 55.0 ps in the routed
+  block at SS (-7.9 ps) and 22.2 against 25.7 ps at FF (-3.5 ps). OpenSTA's
+  flat block reads 63.7 and 27.9 ps. The model is pessimistic on this arc,
+  and the cause was not found; it stands as the listed miss
+  ``views-check-1ghz``.
+
 Not run
 -------
 

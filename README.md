@@ -161,8 +161,14 @@ Open, rows of signoff/pending added after the release commit:
   judged unreachable at the ports in tb/README.rst. The default draw and
   seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
   level (record 026).
+- Hand-off views of the grade (`make views-check-1ghz`, listed miss
+  `views-check-1ghz`): the Liberty model times the hold of `inv_tready` 7.9
+  ps below the routed block at SS (47.2 against 55.0 ps) and 3.5 ps below at
+  FF, outside the check's 2 ps. The model is pessimistic there, so a top that
+  meets it meets the block. The other 34 Liberty figures, the 24 SDC
+  figures, the LEF and both netlists pass (record 029).
 - The release runs of release 1.4 from a clean clone, at all four levels,
-  have not run yet. The grade's own checks on the build of run 029: clock
+  are running on d40303a. The grade's own checks on the build of run 029: clock
   report, SLVT share, bus plan, floorplan and scan settings, spare cells and
   the drop-in LEF check pass; the equivalence, scan shift and reset
   simulations passed on the build of attempt 1 (record 029) and run again

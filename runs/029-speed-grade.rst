@@ -404,9 +404,70 @@ SDC. With the level's SDC (a10c02e) the read-back gives:
   and the cause was not found; it stands as the listed miss
   ``views-check-1ghz``.
 
+Release runs 030 to 033
+-----------------------
+
+In a clean clone of d40303a beside the locked limits, with build/ empty,
+``make signoff RELEASE=1`` rebuilt every level from synthesis and exited 0
+after 9,332 s, beside a CI run and the grade's views, so every own check
+passed at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+     - Setup (SS)
+     - Hold (FF)
+   * - 030
+     - ``nunki_clv_m4_eco``
+     - SIGNOFF PASS, 30 passed, [frozen] 13 of 13
+     - +36.4 ps
+     - +13.4 ps
+   * - 031
+     - ``nunki_clv_m4``
+     - SIGNOFF PASS, 29 passed
+     - +36.4 ps
+     - +13.4 ps
+   * - 032
+     - ``nunki_clv``
+     - SIGNOFF PASS, 29 passed
+     - +55.1 ps
+     - +9.1 ps
+   * - 033
+     - ``nunki_clv_m4_1ghz``
+     - SIGNOFF PASS, 29 passed, record within 2%
+     - +31.2 ps
+     - +13.4 ps
+
+The synthesized netlists, final DEFs and final netlists of the three
+released levels match release 1.3's: ``sha256sum -c runs/release_1.3.sha256``
+in the clone's build/ passes on all nine files, so the changes to the
+synthesis script, the scan step and the clock tree step, each behind a
+setting whose default keeps the old behaviour, left them unchanged. The
+grade's final DEF in the clone equals that of run 029, and its three files
+are held in runs/release_1.4.sha256 for later releases.
+
+The grade's own checks in the release: clock report (skew 44.6, insertion
+335.2, port registers 12.2 ps), utilization, SLVT share 3.43%, bus plan,
+floorplan and scan settings, spare cells (48 groups, farthest logic cell
+23.7 um), meeting count (20), late-reset window (20 of 20), the drop-in LEF
+check (375 pins and every other line equal, failing on a strap 1 nm longer
+and on ``ahb_haddr[0]`` moved by 0.192 um), equivalence of the final
+netlist with the patched RTL (EQUIVALENT), the scan shift through nine
+chains and the four-state reset simulation at 1.000 ns. The sign-off
+reports stand in doc/signoff_excerpt*.txt.
+
+CI of ffaf73b (19 steps, with the grade's flow through placement, its
+``--only lock,design,bench`` at 1.000 ns and its early sign-off) passed from
+a clean clone with an empty HOME in 1,219 s, beside the release runs; the
+grade's three steps took 305 s of it.
+
 Not run
 -------
 
-The release runs of all four levels from a clean clone follow in this
-record once they complete. Fences (the second lever) and skew spent on
-purpose (the third) were not tried, since the first attempt met timing.
+Fences (the second lever) and skew spent on purpose (the third) were not
+tried, since the first attempt met timing. At the grade only the default
+mutant draw ran (in the sign-off); the seed draws were not run. The cause of
+the Liberty model's 7.9 ps on ``inv_tready`` was not found.

@@ -12,7 +12,8 @@ rebuild of release 1.2, which the ECO level checks before it starts (record
 016). ``release_1.3.sha256`` holds the synthesized netlists, final DEFs and
 final netlists of all three levels from the clean clone of release 1.3
 (record 017), and later releases are held to it with ``sha256sum -c`` in
-build/ (record 020).
+build/ (record 020). ``release_1.4.sha256`` holds the same three files of the
+speed grade from the clean clone of release 1.4 (record 029).
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +321,46 @@ build/ (record 020).
    * - 029 ``nunki_clv_m4_1ghz``, attempt 1 and the SRAM clock feeds
      - aea13f0 (working build)
      - GDS, ``make signoff-record``, SIGNOFF PASS
+     - +31.2
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,328
+     - 029-speed-grade.rst
+   * - 030 release 1.4, ``nunki_clv_m4_eco``
+     - d40303a (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS, [frozen] 13 of 13; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,063
+     - 029-speed-grade.rst
+   * - 031 release 1.4, ``nunki_clv_m4``
+     - d40303a (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,063
+     - 029-speed-grade.rst
+   * - 032 release 1.4, ``nunki_clv``
+     - d40303a (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 12,434
+     - 029-speed-grade.rst
+   * - 033 release 1.4, ``nunki_clv_m4_1ghz``
+     - d40303a (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
      - +31.2
      - 0
      - +13.4

@@ -30,64 +30,60 @@ the derivative: the same function with the FRAME change, laid out anew for a
 1,000 ps core clock in the derivative's outline and pins (doc/layout_m4_1ghz.png
 and doc/layout_placed_m4_1ghz.png).
 
-**Release 1.4 adds the speed grade `nunki_clv_m4_1ghz`** (record 029). It
-is built from copies of the locked RTL and bench with both patches of eco/
-applied, so that FRAME is write-1-to-clear on both parts of the derivative,
-and is judged at 1.000 ns with 300 ps on the core-clock ports and 666.6 ps
-kept on the fabric-clock ports. Timed at 1.000 ns, the derivative's routed
-layout missed by 82.7 ps in arithmetic paths that were already mostly LVT
-and SLVT, behind RVT scan flops. Synthesis at 1.000 ns with RVT and LVT, a
-threshold plan that maps the reciprocal, the multiplier array and the FP
-adders to LVT, flops included, and SRAM clock buffers fed from stronger
-drivers closed it in the first attempt: the sign-off run that recorded the
-grade's figures (run 029, in the working build of the commit after
-aea13f0) gave SIGNOFF PASS with +31.2 ps of setup, +13.4 ps of hold, 3.4%
+**Release 1.4 is commit d40303a.** It adds the speed grade
+`nunki_clv_m4_1ghz` (record 029), built from copies of the locked RTL and
+bench with both patches of eco/ applied, so that FRAME is write-1-to-clear
+on both parts of the derivative, and judged at 1.000 ns with 300 ps on the
+core-clock ports and 666.6 ps kept on the fabric-clock ports. Timed at
+1.000 ns, the derivative's routed layout missed by 82.7 ps in arithmetic
+paths that were already mostly LVT and SLVT, behind RVT scan flops.
+Synthesis at 1.000 ns with RVT and LVT, a threshold plan that maps the
+reciprocal, the multiplier array and the FP adders to LVT, flops included,
+and SRAM clock buffers fed from stronger drivers closed it in the first
+attempt. In a clean clone of d40303a with build/ empty, `make signoff
+RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF PASS at all
+four levels (runs 030 to 033), and the project's own checks passed at every
+level. The grade signs off with +31.2 ps of setup, +13.4 ps of hold, 3.4%
 SLVT and 76.6 mW on the workload, 3.8 mW more than the derivative at
-900 MHz, all of it dynamic. The release runs of all four levels from a
-clean clone are the next step; until they pass, release 1.3.2 (commit
-93dbe09, runs 026 to 028, record 026) is the signed-off release of the other
-three levels.
-
-Release 1.3.2 is commit 93dbe09. Its bench runs the core clock at the
-period that sign-off passes it, and its two timed tests take their moments
-from events at the ports. In a clean clone of 93dbe09 with build/ empty,
-`make signoff RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF
-PASS at all three levels (runs 026, 027 and 028), and the project's own
-checks passed at every level. The synthesized netlists, final DEFs and final
-netlists of all three levels are byte-identical to release 1.3's
+900 MHz, all of it dynamic. The three released levels' synthesized
+netlists, final DEFs and final netlists are byte-identical to release 1.3's
 (runs/release_1.3.sha256).
 
-Releases 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
+Release 1.3.2 (93dbe09, record 026) made the bench run the core clock at
+the period that sign-off passes it.
+
+Releases 1.3.2 (93dbe09), 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own commits, and no later
 commit rewrites history.
 
 ## Targets and results
 
-Runs 027, 028 and 026 are the release sign-offs of `nunki_clv_m4`,
-`nunki_clv` and `nunki_clv_m4_eco` in record 026, and run 029 is the sign-off
-of `nunki_clv_m4_1ghz` that recorded its figures, in record 029; "its build"
-means the project's own scripts on the build that the run read.
+Runs 032, 031, 030 and 033 are the release 1.4 sign-offs of `nunki_clv`,
+`nunki_clv_m4`, `nunki_clv_m4_eco` and `nunki_clv_m4_1ghz` in record 029,
+and give the figures of release 1.3.2's runs 028, 027 and 026 for the first
+three and those of the grade's recording run 029; "its build" means the
+project's own scripts on the build that the run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |
 |---|---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 028) | +36.4 ps (run 027) | +36.4 ps (run 026) | +31.2 ps at 1.000 ns (run 029) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 028) | +13.4 ps at FF (run 027) | +13.4 ps at FF (run 026); new paths +37.6 ps at FF (record 016) | +13.4 ps at FF (run 029) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 032) | +36.4 ps (run 031) | +36.4 ps (run 030) | +31.2 ps at 1.000 ns (run 033) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 032) | +13.4 ps at FF (run 031) | +13.4 ps at FF (run 030); new paths +37.6 ps at FF (record 016) | +13.4 ps at FF (run 033) |
 | clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 44.6 ps (its build) |
 | insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 335.2 ps (its build) |
 | port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 12.2 ps (its build) |
 | SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 3.4% (its build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 028) | 1.25% VDD, 1.00% VSS, estimates (run 027) | 1.25% VDD, 1.00% VSS, estimates (run 026) | 1.27% VDD, 1.02% VSS, estimates (run 029) |
-| link read, both banks | at most 6 cycles | 4 (run 028) | 4 (run 027) | 4 (run 026) | 4 (run 029) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 028) | 14, row 5: 9 (run 027) | 14, row 5: 9 (run 026) | 14, row 5: 9 (run 029) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 028) | 2,457 (run 027) | 2,457 (run 026) | 2,457, and 2,457 ns a site at most 2,500 (run 029) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 028) | 4; 9,828 (run 027) | 4; 9,828 (run 026) | 4; 9,828 (run 029) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 028) | 76,558 (run 027) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 026) | 79,667 (run 029) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 028) | 51.7%, 1.592; die 281.124 x 178.200 um (run 027) | the derivative's (run 026) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 026) | none |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 032) | 1.25% VDD, 1.00% VSS, estimates (run 031) | 1.25% VDD, 1.00% VSS, estimates (run 030) | 1.27% VDD, 1.02% VSS, estimates (run 033) |
+| link read, both banks | at most 6 cycles | 4 (run 032) | 4 (run 031) | 4 (run 030) | 4 (run 033) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 032) | 14, row 5: 9 (run 031) | 14, row 5: 9 (run 030) | 14, row 5: 9 (run 033) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 032) | 2,457 (run 031) | 2,457 (run 030) | 2,457, and 2,457 ns a site at most 2,500 (run 033) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 032) | 4; 9,828 (run 031) | 4; 9,828 (run 030) | 4; 9,828 (run 033) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 032) | 76,558 (run 031) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 030) | 79,667 (run 033) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 032) | 51.7%, 1.592; die 281.124 x 178.200 um (run 031) | the derivative's (run 030) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 030) | none |
 | spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 028) | 28 and 18; 99.5%, 98.9% (run 027) | 28 and 18; 99.5%, 98.9% (run 026) | 28 and 18; 99.5%, 98.9% (run 029) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 032) | 28 and 18; 99.5%, 98.9% (run 031) | 28 and 18; 99.5%, 98.9% (run 030) | 28 and 18; 99.5%, 98.9% (run 033) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 028) | 72.8 mW, estimate (run 027) | 72.8 mW, estimate (run 026) | 76.6 mW, estimate (run 029) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 032) | 72.8 mW, estimate (run 031) | 72.8 mW, estimate (run 030) | 76.6 mW, estimate (run 033) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -143,8 +139,13 @@ Closed:
 - The bench catches every mutant survivor that a test at the ports was found
   to reach (release 1.3.1, record 020); every other survivor has a reason in
   tb/README.rst.
-- The speed grade `nunki_clv_m4_1ghz` (record 029): SIGNOFF PASS in run 029
-  at 1.000 ns, after one attempt (threshold plan and synthesis at the new
+- Release 1.4, record 029: SIGNOFF PASS at all four levels in a clean
+  clone of d40303a (runs 030 to 033), every project check passing, and the
+  three released levels byte-identical to release 1.3. CI of ffaf73b, 19
+  steps with the grade's, passed from a clean clone with an empty HOME in
+  20.3 minutes beside the release runs.
+- The speed grade `nunki_clv_m4_1ghz` (record 029): SIGNOFF PASS at
+  1.000 ns (runs 029 and 033), after one attempt (threshold plan and synthesis at the new
   period) and a change of the SRAM clock feeds that brought the insertion
   delay from 354.1 to 335.2 ps. Review findings S1, S4 and S5 are closed
   with the runs and checks named in doc/design_review.rst.
@@ -155,7 +156,7 @@ Closed:
 - CI, 16 steps with the meeting count and the late-reset window, passed from
   a clean clone with an empty HOME, in 18 minutes for 93dbe09, beside the release runs (record 026).
 
-Open, rows of signoff/pending added after the release commit:
+Open, rows of signoff/pending added after the release commit of 1.4:
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
   and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
   judged unreachable at the ports in tb/README.rst. The default draw and
@@ -167,12 +168,9 @@ Open, rows of signoff/pending added after the release commit:
   FF, outside the check's 2 ps. The model is pessimistic there, so a top that
   meets it meets the block. The other 34 Liberty figures, the 24 SDC
   figures, the LEF and both netlists pass (record 029).
-- The release runs of release 1.4 from a clean clone, at all four levels,
-  are running on d40303a. The grade's own checks on the build of run 029: clock
-  report, SLVT share, bus plan, floorplan and scan settings, spare cells and
-  the drop-in LEF check pass; the equivalence, scan shift and reset
-  simulations passed on the build of attempt 1 (record 029) and run again
-  in the release.
+- Fences and skew spent on purpose, the second and third levers of the
+  grade's plan, were not tried, since the first attempt met 1.000 ns. Only
+  the default mutant draw ran at the grade.
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of

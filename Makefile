@@ -35,6 +35,8 @@ DROPIN_BASE := build/nunki_clv_m4
 PIN_TABLE_LEVEL := nunki_clv_m4
 VERIFY_FINAL := 1
 VERIFY_NETLIST = $(BUILD)/verify/netlist/final.v
+CTS_LEVEL_SCRIPTS := flow/restitch.tcl flow/recover.tcl
+ECO_LEVEL_SCRIPTS := flow/thresholds_routed.tcl
 else
 $(error no level $(LEVEL))
 endif
@@ -87,6 +89,7 @@ include views.mk
 .PHONY: cts route eco final gds clock-report clock-report-cts test-clock-report check-utilization test-check-utilization
 .PHONY: slvt-share test-slvt-share check-busplan test-check-busplan own-checks test-own-checks signoff
 .PHONY: unit-map unit-sizes signoff-record check-spares test-check-spares eco-patches frame-image
+.PHONY: power-classes test-power-classes hold-buffers test-hold-buffers
 .DELETE_ON_ERROR:
 
 all: place
@@ -221,7 +224,7 @@ early: $(BUILD)/place/placed.odb
 
 # clock tree, then setup and hold repair in both modes at both corners; from here on each stage
 # times both modes, so SHIFT_SDC_FILE joins the functional constraints
-CTS_INPUTS := $(BUILD)/place/placed.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS := $(BUILD)/place/placed.odb flow/cts.tcl flow/hold.tcl $(CTS_LEVEL_SCRIPTS) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb FORCE
 	$(call hash_inputs,$@,$(CTS_INPUTS))
@@ -250,7 +253,7 @@ $(BUS_NETS): $(BUILD)/cts/cts.odb scripts/check_busplan.py doc/plan.rst
 	  --report $(BUILD)/cts/busplan.rpt --nets $@ > $(BUILD)/cts/busplan.log || { tail -20 $(BUILD)/cts/busplan.log; exit 1; }
 
 # global and detailed routing, antennas and fill
-ROUTE_INPUTS := $(BUILD)/cts/cts.odb $(BUS_NETS) flow/route.tcl $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb $(BUS_NETS) flow/route.tcl flow/hold.tcl $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb $(BUS_NETS) FORCE
 	$(call hash_inputs,$@,$(ROUTE_INPUTS))
@@ -261,7 +264,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/route.odb
 
 # last timing and routing fixes on the routed database
-ECO_INPUTS := $(BUILD)/route/route.odb $(BUS_NETS) flow/eco.tcl $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/route/route.odb $(BUS_NETS) flow/eco.tcl flow/hold.tcl $(ECO_LEVEL_SCRIPTS) $(ROUTE_HOOK) $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb $(BUS_NETS) FORCE
 	$(call hash_inputs,$@,$(ECO_INPUTS))
@@ -540,6 +543,51 @@ endif
 signoff-record: $(FINAL_GDS) $(if $(ECO_BASE),$(SYNTH_NETLIST) $(RTL))
 	signoff run signoff/$(LEVEL).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
+# power by class of cell, from the power per instance and the activity of the level's sign-off, so after make
+# signoff; a level with a metal-only change has no stage DEFs of its own to date its hold buffers by
+POWER_DIR ?= $(BUILD)/power
+POWER_STAGES := $(if $(ECO_BASE),,place=$(BUILD)/place/placed.def cts=$(BUILD)/cts/cts.def \
+  route=$(BUILD)/route/route.def eco=$(BUILD)/eco/eco.def)
+POWER_CLASSES = $(PYTHON) scripts/power_classes.py --instances $(1) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+  --def $(FINAL_DEF) $(addprefix --stage ,$(POWER_STAGES)) \
+  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram_256x64 fakeram7_128x64,--macro-lef $(PLATFORM_DIR)/lef/$(master).lef) \
+  --limits signoff/$(LEVEL).limits.toml --output $(2)
+
+power-classes:
+	@mkdir -p $(POWER_DIR)
+	$(call POWER_CLASSES,$(SIGNOFF_OUT)/power/instances.tsv,$(POWER_DIR)/power_classes.rst)
+
+# the same on a copy of the power file whose thousandth line lost its last column
+test-power-classes:
+	@mkdir -p $(POWER_DIR)
+	sed '1000s/\t[^\t]*$$//' $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_DIR)/instances_cut.tsv
+	! cmp -s $(SIGNOFF_OUT)/power/instances.tsv $(POWER_DIR)/instances_cut.tsv
+	if $(call POWER_CLASSES,$(POWER_DIR)/instances_cut.tsv,$(POWER_DIR)/power_classes_cut.rst) > $(POWER_DIR)/cut.log 2>&1; \
+	  then echo "the power classes passed a power file with a line cut"; exit 1; fi
+	grep -q "^FAIL power_classes: $(POWER_DIR)/instances_cut.tsv:1000: line not read" $(POWER_DIR)/cut.log
+	@echo "the power classes fail on a power file with its thousandth line cut, as it must"
+
+# hold buffers of the routed design by path kind, stage and slack without them, with the drift of
+# hold slack from each stage's parasitics to the extracted ones
+HOLD_DIR ?= $(BUILD)/hold
+HOLD_SUMMARY = $(PYTHON) scripts/hold_summary.py --buffers $(1) --endpoints $(HOLD_DIR)/endpoints.tsv
+
+hold-buffers: $(FINAL_DEF)
+	@mkdir -p $(HOLD_DIR)
+	BUILD_DIR=$(BUILD) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) HOLD_THREADS=4 HOLD_OUTPUT=$(HOLD_DIR) \
+	  $(LAYOUT) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold_buffers.log 2>&1 || { tail -20 $(HOLD_DIR)/hold_buffers.log; exit 1; }
+	$(call HOLD_SUMMARY,$(HOLD_DIR)/buffers.tsv) > $(HOLD_DIR)/summary.rst
+
+# the same summary on a copy of the buffer table in which one buffer names a stage that does not exist
+test-hold-buffers:
+	sed '2s/\t\(cts\|route\|eco\)\t/\tplace\t/' $(HOLD_DIR)/buffers.tsv > $(HOLD_DIR)/buffers_bad.tsv
+	! cmp -s $(HOLD_DIR)/buffers.tsv $(HOLD_DIR)/buffers_bad.tsv
+	if $(call HOLD_SUMMARY,$(HOLD_DIR)/buffers_bad.tsv) > $(HOLD_DIR)/bad.log 2>&1; \
+	  then echo "the hold summary passed a buffer of an unknown stage"; exit 1; fi
+	grep -q "unknown stage place" $(HOLD_DIR)/bad.log
+	@echo "the hold summary fails on a buffer of an unknown stage, as it must"
+
 # any target for the derivative: make signoff-m4, make views-m4, make place-m4; for the
 # derivative's metal-only change: make signoff-eco, make views-eco; for the speed grade: make signoff-1ghz
 %-m4: FORCE
@@ -557,6 +605,17 @@ doc/layout$(PICTURE_SUFFIX).png: $(FINAL_DEF) flow/image.tcl
 	  openroad -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -20 $(BUILD)/final/image.log; exit 1; }
 
 image: doc/layout_placed$(PICTURE_SUFFIX).png doc/layout$(PICTURE_SUFFIX).png
+
+# the grade's hold buffers beside those of release 1.4, for LEVEL=nunki_clv_m4_1ghz (make hold-map-1ghz)
+HOLD_MAP_BEFORE ?=
+
+doc/hold_buffers_m4_1ghz.png: $(FINAL_DEF) scripts/hold_map.py
+	@test -n "$(HOLD_MAP_BEFORE)" || { echo "give HOLD_MAP_BEFORE, the final DEF of release 1.4's grade, built from its commit"; exit 1; }
+	$(PYTHON) scripts/hold_map.py --before $(HOLD_MAP_BEFORE) --after $(FINAL_DEF) --settings $(SETTINGS) \
+	  --labels "release 1.4" "release 1.5" --png $@
+
+.PHONY: hold-map
+hold-map: doc/hold_buffers_m4_1ghz.png
 
 # unit map: the placed cells by RTL unit, and the synthesized cells by unit against the estimates
 UNIT_MAP_SCRIPTS := scripts/unit_map.py scripts/check_floorplan.py

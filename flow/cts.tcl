@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
+source flow/hold.tcl
 
 # The fences served the global placement. The tree's buffers join no fence, so legalization would
 # push every one that stands in a fence out of it, far from its registers (runs/, record 007); from
@@ -139,6 +140,11 @@ dict for {pin root} $sram_clocks {
 global_connect
 detailed_placement
 
+# scan hops along the clock leaves, where the level asks for it
+if {[info exists scan_restitch] && $scan_restitch} {
+  source flow/restitch.tcl
+}
+
 # budgets follow the tree
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
@@ -148,7 +154,10 @@ estimate_parasitics -placement
 # setup and hold in both modes at both corners, then legal places for the new cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold cts
+if {[info exists recover_setup_floor]} {
+  source flow/recover.tcl
+}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set timing_corners $late_corners
 source flow/platform.tcl
+source flow/hold.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 
@@ -17,6 +18,9 @@ if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
 set_dont_use $dont_use
+if {[info exists repair_leakage_limit]} {
+  set_opt_config -limit_sizing_leakage $repair_leakage_limit
+}
 read_spef $build/route/route.spef
 
 proc worst_slack {side} {
@@ -36,11 +40,18 @@ set drc_file [open $build/route/drc.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $drc_file]]]
 close $drc_file
 puts "eco: setup $setup ps, hold $hold ps, $markers router markers"
-if {$setup < 0 || $hold < $eco_hold_target || $markers > 0} {
+set boundary_short 0
+if {[info exists hold_margins]} {
+  lassign [hold_worst_slacks] boundary hold
+  puts "eco: hold $boundary ps on paths into SRAMs and at ports, $hold ps on all"
+  set boundary_short [expr {$boundary < $hold_boundary_margin}]
+}
+set setup_target [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+if {$setup < $setup_target || $hold < $eco_hold_target || $boundary_short || $markers > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+  repair_hold eco
   global_connect
   detailed_placement
   global_route -end_incremental
@@ -48,8 +59,20 @@ if {$setup < 0 || $hold < $eco_hold_target || $markers > 0} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+  set repaired 1
 } else {
   puts "eco: nothing to repair, the routed database passes unchanged"
+  set repaired 0
+}
+
+# slower thresholds where the extracted wires leave slack, on a level that asks for it
+if {[info exists routed_recover_floor]} {
+  if {$repaired} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/eco/eco.spef
+    read_spef $build/eco/eco.spef
+  }
+  source flow/thresholds_routed.tcl
 }
 
 write_db $build/eco/eco.odb

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set timing_corners $late_corners
 source flow/platform.tcl
+source flow/hold.tcl
 set_thread_count $threads
 set build $::env(BUILD_DIR)
 
@@ -18,6 +19,9 @@ if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
 set_dont_use $dont_use
+if {[info exists repair_leakage_limit]} {
+  set_opt_config -limit_sizing_leakage $repair_leakage_limit
+}
 
 # global route, judged before any detailed routing: an overflow stops the stage
 dict for {layer adjustment} $layer_adjustments {
@@ -30,7 +34,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold route
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt

@@ -296,3 +296,80 @@ fixed in the level ``nunki_clv_m4_1ghz``, with their runs in record 029.
      - the sign-off's clocks check and the project's clock report at the
        grade: port registers within 12.2 ps of each other against the mean
        arrival's 30 ps window, insertion 335.2 ps (record 029)
+
+Release 1.5
+-----------
+
+The power and area recovery on ``nunki_clv_m4_1ghz`` was checked against
+the requirements, the plan and the project as released, in operation, at
+limits, resets and mode changes, and against the budgets. P1 to P5 are fixed
+in the grade's flow settings and the scripts named, with their runs in
+runs/, record 034.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power baseline counted the SRAMs as cells: the sign-off's 76.55 mW
+       is every instance's Liberty power (36.95 mW) plus the limits' 39.6 mW
+       for the active SRAMs, and 7.41 mW of the 36.95 is the SRAMs' own
+       Liberty power. Record 029's table labelled the SRAMs' Liberty power as
+       the cells' and did not add up.
+     - high
+     - The baseline and the goal are the standard cells' power from the
+       sign-off's power per instance, with the 21 macros as a line of their
+       own (``make power-classes``). Record 029's table is corrected.
+     - the class table of release 1.4 (29.54 mW) and of the grade's recording
+       run (record 034)
+   * - P2
+     - A hold margin sized to the stage-to-extraction drift would leave the
+       SRAM inputs, whose view is typical only with a constant 50 ps hold,
+       with almost no margin, and a route-stage margin under
+       ``eco_hold_target`` would open an ECO round on every build.
+     - medium
+     - Paths into SRAM pins, from input ports and to output ports are
+       repaired apart from the register paths, to 20 ps in the flow, since
+       sign-off reads the SRAM inputs up to 11 ps worse than the flow's
+       extraction; only register paths and scan hops take the sized margins.
+       ``eco_hold_target`` is 6 ps with a route-stage margin of 6 ps.
+     - the grade's hold report at FF with the worst SRAM-input and port
+       paths (record 034)
+   * - P3
+     - Hold levers could not be judged at placement or global routing: the
+       first hold repair is at the clock tree, the SRAM inputs are repaired on
+       extracted wires, and power by the sign-off's method needs the final
+       netlist.
+     - medium
+     - Each attempt was taken through the ECO stage, its hold buffers counted
+       there (``make hold-buffers``), and its power and slack taken from
+       ``signoff run --only power,slack,placement``.
+     - the attempts' table of record 034
+   * - P4
+     - A re-stitch on the clocked database after the first hold repair would
+       orphan the old hops' buffers, equivalence runs with ``scan_en`` at 0,
+       and the spare flops sit on clock leaves.
+     - medium
+     - flow/restitch.tcl re-stitches each chain along its clock leaves inside
+       the clock-tree stage, between the tree's build and its first repair,
+       under ``scan_restitch`` of the grade alone; first and last flop, chain
+       count, ports and clocks stay, buffers that served only old hops go, and
+       the spare flops stay off the chains.
+     - the scan shift simulation of the grade's final netlist through all
+       nine chains, the chain trace (no spare on a chain), the sign-off's
+       structure check (record 034)
+   * - P5
+     - The ``dont_use`` list bars the kit's delay cells and keeps every
+       repair pass from moving a flop back to RVT.
+     - low
+     - The HB cells are admitted around the hold repair alone
+       (``hold_delay_cells``); flops move back to RVT by a scripted swap on
+       slack (flow/recover.tcl), and gates too on the routed database
+       (flow/thresholds_routed.tcl).
+     - the masters of the hold buffers and the threshold table by unit in
+       record 034

@@ -955,8 +955,12 @@ build/nunki_clv_m4_1ghz/views.
      - the derivative's: 2,457 cycles a site (2.46 us at 1.000 ns), link read
        4 cycles, pivot loop 14 cycles, nine chains
    * - thresholds
-     - 16.1% LVT and 3.4% SLVT of the cells, against 8.2% and 4.4% at the
-       derivative
+     - 6.3% LVT and 0.8% SLVT of the cells, against 8.2% and 4.4% at the
+       derivative (16.1% and 3.4% in release 1.4)
+   * - hold at the pins
+     - the block keeps hold margin inside for a top that meets the budgets:
+       its SRAM inputs and input ports were repaired to 20 and 10 ps in the
+       layout flow (runs/, record 034)
 
 The neighbours meet the budgets above at 1.0 GHz: the memory subsystem's
 link stream arrives within 610 ps of the block's clock, the solver core

@@ -841,6 +841,25 @@ of the north bank, the sinks furthest from the clock corner, stay under the
 350 ps insertion limit. Port paths close by sizing, threshold and placement,
 never by moving a port register's clock.
 
+Hold repair and recovery. Hold is repaired by path kind. Paths between
+registers and scan hops take 2 ps at the clock tree (the fifth percentile
+of the drift from the placement estimate to the extracted wires), 6 ps on
+global routes and, where one is under 6 ps on the extracted wires, 9 ps at
+the ECO stage, since sign-off's timer reads the long scan hops up to 7 ps
+worse than the flow's. Ports keep 10 ps, and SRAM inputs 20 ps in the flow,
+so that sign-off, which reads them up to 11 ps worse, still sees 10 ps over
+the SRAMs' typical-only 50 ps. The margins go in as hold uncertainty, since
+the repair pads narrowly met endpoints at any margin of zero or more. The
+kit's delay cells serve the hold repair alone. Once the tree stands, each
+scan chain is stitched again along its clock leaves, its first and last
+flop kept, so that a shift hop seldom crosses leaves. After the tree's
+repair, buffers that repair no longer needs are removed, and gates and
+registers go to smaller drives and RVT wherever each path keeps 20 ps on
+global routes; the later repairs may at most double a cell's leakage. On
+the routed database, LVT and SLVT cells take RVT where their paths keep
+20 ps on the extracted wires, and the ECO stage repairs setup to 16 ps,
+since sign-off reads the worst paths 6 to 7 ps better than the flow.
+
 Bus plan
 --------
 

@@ -351,15 +351,15 @@ to runs/signoff.csv. Lines from its report::
    * - power on the workload, TT
      - 72.76 mW
      - 76.55 mW
-   * - cells' internal and switching power
-     - 21.36 and 9.05 mW
-     - 23.91 and 10.27 mW
-   * - cells' leakage
-     - 2.76 mW
-     - 2.77 mW
-   * - SRAMs (stated power)
-     - 46.55 mW
-     - 47.01 mW
+   * - standard cells, internal, switching, leakage
+     - 17.20, 8.97, 0.05 mW (26.21)
+     - 19.29, 10.18, 0.06 mW (29.54)
+   * - SRAMs' Liberty power (clock pins, leakage)
+     - 6.95 mW
+     - 7.41 mW
+   * - SRAMs' stated active power, 21 macros
+     - 39.60 mW
+     - 39.60 mW
    * - workload time and energy
      - 36.24 us, 2,637 nJ
      - 32.66 us, 2,500 nJ
@@ -367,10 +367,16 @@ to runs/signoff.csv. Lines from its report::
      - 2,457, 2,730 ns
      - 2,457, 2,457 ns
 
-The grade costs 3.8 mW (5.2%) on the workload, all of it dynamic power of
-the cells at the higher clock; leakage is unchanged at TT, since the LVT
-the plan adds and the SLVT that repair no longer needs about balance. The
-workload ends 10% sooner and takes 5% less energy. The IR drop rises by
+The sign-off's power is the Liberty power of every instance, SRAMs
+included, plus the power that the limits state for each active SRAM. The
+grade costs 3.8 mW (5.2%) on the workload: 3.33 mW in the standard cells,
+nearly all of it dynamic power at the higher clock, and 0.47 mW in the
+SRAMs' clock pins. The standard cells' leakage rises from 0.05 to 0.06 mW
+at TT; the SRAMs' own leakage (2.7 mW) is most of the leakage. An earlier
+edition of this table gave the instances' power as the cells' and the SRAMs'
+Liberty power under the stated power, so its lines did not add up; the split
+above comes from the sign-off's power per instance (scripts/power_classes.py).
+The workload ends 10% sooner and takes 5% less energy. The IR drop rises by
 0.02 points. Power and IR drop are estimates, since the SRAMs' power is
 their stated figure and the activity comes from a run without cell delays.
 

@@ -368,3 +368,53 @@ speed grade from the clean clone of release 1.4 (record 029).
      - 0 (router and deck)
      - 14,328
      - 029-speed-grade.rst
+   * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 2: margins as hold uncertainty, chains along the leaves
+     - 3519949 (working build)
+     - GDS, ``signoff run --only power,slack,placement``
+     - +40.6
+     - 0
+     - -2.4 (SRAM input)
+     - not judged
+     - not run
+     - 13,698
+     - 034-recovery.rst
+   * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 4: SRAM inputs and ports 20 ps, recovery after the tree
+     - 3519949 (working build)
+     - GDS, ``signoff run --only power,slack,placement``
+     - +20.0
+     - 0
+     - -0.1 (scan hop)
+     - not judged
+     - not run
+     - 13,730
+     - 034-recovery.rst
+   * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 5: ECO round under 6 ps, thresholds on the routed wires
+     - 3519949 (working build)
+     - GDS, ``signoff run --only power,slack,placement``
+     - +18.1
+     - 0
+     - +7.9
+     - not judged
+     - not run
+     - 13,733
+     - 034-recovery.rst
+   * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 7: ports 10 ps, SRAM inputs 20 ps
+     - 3519949 (working build)
+     - GDS, ``signoff run --only power,slack,placement``
+     - +25.2
+     - 0
+     - +12.2
+     - not judged
+     - not run
+     - 13,728
+     - 034-recovery.rst
+   * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 9, recording run
+     - 3519949 (working build)
+     - GDS, ``make signoff-record``, SIGNOFF PASS; the project's scripts pass
+     - +22.5
+     - 0
+     - +12.2
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,728
+     - 034-recovery.rst

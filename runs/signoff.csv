@@ -69,21 +69,21 @@ nunki_clv_m4_1ghz,bench_pivot_loop_cycles_row4,14
 nunki_clv_m4_1ghz,bench_pivot_loop_cycles_row5,9
 nunki_clv_m4_1ghz,bench_steady_from_ns,12735
 nunki_clv_m4_1ghz,bench_steady_to_ns,32387
-nunki_clv_m4_1ghz,cell_area_um2,14328.3
+nunki_clv_m4_1ghz,cell_area_um2,13728.4
 nunki_clv_m4_1ghz,core_area_um2,48130.7
 nunki_clv_m4_1ghz,die_area_um2,50096.3
 nunki_clv_m4_1ghz,excepted_endpoints,1448
 nunki_clv_m4_1ghz,exceptions,15
-nunki_clv_m4_1ghz,hold_slack_ns,0.013428
+nunki_clv_m4_1ghz,hold_slack_ns,0.012225
 nunki_clv_m4_1ghz,max_delays_ns,13.222
 nunki_clv_m4_1ghz,period_ns,1
-nunki_clv_m4_1ghz,power_mw,76.5531
-nunki_clv_m4_1ghz,setup_slack_ns,0.031151
+nunki_clv_m4_1ghz,power_mw,75.0689
+nunki_clv_m4_1ghz,setup_slack_ns,0.022458
 nunki_clv_m4_1ghz,site_multiplier_cycles,9828
 nunki_clv_m4_1ghz,site_time_ns,2457
 nunki_clv_m4_1ghz,synth_cells,79667
 nunki_clv_m4_1ghz,timed_endpoints,94410
-nunki_clv_m4_1ghz,wire_length_um,941897
+nunki_clv_m4_1ghz,wire_length_um,831255
 nunki_clv_m4_eco,bench_cycles_per_site,2457
 nunki_clv_m4_eco,bench_link_read_cycles,4
 nunki_clv_m4_eco,bench_link_read_cycles_bank0,4

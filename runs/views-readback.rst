@@ -421,3 +421,67 @@ database, and the database read back from the spliced DEF holds VDD and VSS
 first. ``scripts/compare_lef.py`` now compares the pins by name and every
 other line as it stands. The two abstracts are equal so, and a copy with one
 supply strap 1 nm longer fails the comparison.
+
+Release 1.4, nunki_clv_m4_1ghz: the hold of inv_tready
+------------------------------------------------------
+
+On the grade's release build, ``make views-check-1ghz`` passes every figure
+but one: the Liberty model times the hold of ``inv_tready`` 7.9 ps below
+the routed block at SS (47.2 against 55.0 ps) and 3.5 ps below at FF (22.2
+against 25.7 ps), outside the check's 2 ps. The cause lies in the layout
+tool, and the pending row ``views-check-1ghz`` says so.
+
+The block's worst hold path from ``inv_tready`` at SS ends at
+``u_outstream.inv_tlast`` through an AO33x2 (``_128054_``) whose inputs A2
+and B2 carry one signal and its buffered inverse. The layout tool times two
+inputs of a gate that carry one signal as switching together, and by
+default it does so in its timing and in its model writer alike. In the
+model writer's own session, on the same database, parasitics and SDC as
+``flow/views_liberty.tcl``, the model's hold table was compared at zero
+input slew with that session's own path timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - rise, table against timing
+     - fall, table against timing
+   * - SS, joint inputs timed (default)
+     - 216.09 against 208.48 ps (+7.61)
+     - 193.27 against 193.27 ps
+   * - SS, joint inputs off
+     - 199.90 against 199.90 ps
+     - 192.48 against 192.48 ps
+   * - FF, joint inputs timed (default)
+     - 143.57 against 140.26 ps (+3.31)
+     - 138.86 against 138.86 ps
+   * - FF, joint inputs off
+     - 137.52 against 137.52 ps
+     - 138.40 against 138.40 ps
+   * - nunki_clv_m4, SS and FF, either way
+     - equal within 0.01 ps
+     - equal within 0.01 ps
+
+The timing shifts the A2 fall at the AO33x2 by 8.6 ps at SS; the writer
+applies 16.2 ps there (6.1 ps at FF against the timing's 2.7 ps), so the
+arc's shift is counted about twice. Removing endpoints from the writer one
+at a time, the table follows ``inv_tlast`` and then ``inv_tdata[106]``,
+which has a gate of the same kind (AO332x1 ``_131842_``); ``inv_tdata[79]``,
+without one, is exact. The derivative has no such gate on the hold paths
+from ``inv_tready``, so its model passes. The driving cell, the corner
+mix, the grade's SDC (its ``inv_tready`` lines are the base SDC's), the
+uncertainty, derates, CRPR and the clock gate were each ruled out.
+
+Timing the joint inputs off in both the model writer and the block's side
+of the check would make the two agree (about 63.6 ps at SS), but it removes
+8.6 ps of hold pessimism that the tool's timing keeps in the block and moves
+the check's reference, so it was not done. The model stays pessimistic for
+the top by 7.9 ps at SS and 3.5 ps at FF on this one input. The tool's
+option is named in tools/README.rst.
+
+On the grade's layout of record 034 (run 034), ``make views-check-1ghz``
+passes every figure (36 Liberty and 24 SDC figures, the LEF and the netlists), with ``inv_tready``'s hold at SS read as
+94.3 ps in the block and 94.1 ps in the model (37.6 and 37.5 ps at FF). The
+input port's hold repair of that layout lengthened the paths from
+``inv_tready``; whether its worst hold path still passes a gate with joint
+inputs was not examined, and the writer's behaviour stands.

@@ -5,10 +5,12 @@ lattice site it reads the 56 gauge links around the site from a 128-bit
 AXI4-Stream, forms the field strength of the six planes from the four-leaf
 clover, assembles two 6x6 Hermitian chiral blocks, factors and inverts them in
 binary32, and sends the inverses out on a second stream. Software controls it
-over AHB-Lite. It is one flat ASAP7 block at 900 MHz with 21 SRAM macros. Two
-levels are built from the same RTL and pins: `nunki_clv` with two FP32
-multipliers (about 68,000 cells, 4,284 cycles a site) and the planned speed
-grade `nunki_clv_m4` with four (about 77,000 cells, 2,457 cycles a site).
+over AHB-Lite. It is one flat ASAP7 block at 900 MHz with 21 SRAM macros.
+Four levels are built from the same RTL and pins: `nunki_clv` with two FP32
+multipliers (about 68,000 cells, 4,284 cycles a site), the derivative
+`nunki_clv_m4` with four (about 77,000 cells, 2,457 cycles a site), its
+metal-only change `nunki_clv_m4_eco`, and its 1.0 GHz speed grade
+`nunki_clv_m4_1ghz`.
 
 ![nunki_clv_m4 placed, cells by unit, with the spare groups](doc/layout_placed_m4.png)
 
@@ -28,26 +30,40 @@ spare cells in the southwest corner (doc/layout_frame_eco.png shows the
 changed nets). A fourth, `nunki_clv_m4_1ghz`, is the 1.0 GHz speed grade of
 the derivative: the same function with the FRAME change, laid out anew for a
 1,000 ps core clock in the derivative's outline and pins (doc/layout_m4_1ghz.png
-and doc/layout_placed_m4_1ghz.png).
+and doc/layout_placed_m4_1ghz.png; doc/hold_buffers_m4_1ghz.png marks its
+hold buffers in release 1.4 and now). The routed pictures, doc/layout.png,
+doc/layout_m4.png, doc/layout_m4_eco.png and doc/layout_m4_1ghz.png, have
+the placed pictures' width, with each signal layer in its own colour.
+
+**Release 1.5 is in preparation; its release run has not been made.** It
+recovers area and power on the speed grade `nunki_clv_m4_1ghz` (record 034)
+with the grade's function, pins, outline, mesh, spare groups and timing
+bars unchanged. Hold is repaired by path kind to margins sized from the
+measured drift of hold slack, without the repair's padding of narrowly met
+endpoints and with the kit's delay cells; the scan chains are stitched again
+along the clock leaves; and a recovery pass after the clock tree and another
+on the routed wires take buffers out and move gates and flops to smaller
+drives and RVT where slack allows. On the grade's recording sign-off, run 034
+(record 034), the hold buffers fall from 7,813 to 2,877, the
+cell area from 14,328 to 13,728 um2 (-4.2%), and the standard cells' power on
+the workload at TT from 29.54 to 28.06 mW (-5.0%: internal -4.3%, switching
+-6.1%, leakage -62%), for 8.7 ps of setup (+31.2 to +22.5 ps) and 1.2 ps of
+hold at FF (+13.4 to +12.2 ps). The shared scripts change only under the
+grade's settings: the derivative rebuilt from its placement with them gives
+the final DEF and netlist of runs/release_1.3.sha256; `nunki_clv` and the
+ECO level were not rebuilt, and the release run is to check all three.
 
 **Release 1.4 is commit d40303a.** It adds the speed grade
 `nunki_clv_m4_1ghz` (record 029), built from copies of the locked RTL and
 bench with both patches of eco/ applied, so that FRAME is write-1-to-clear
 on both parts of the derivative, and judged at 1.000 ns with 300 ps on the
-core-clock ports and 666.6 ps kept on the fabric-clock ports. Timed at
-1.000 ns, the derivative's routed layout missed by 82.7 ps in arithmetic
-paths that were already mostly LVT and SLVT, behind RVT scan flops.
-Synthesis at 1.000 ns with RVT and LVT, a threshold plan that maps the
-reciprocal, the multiplier array and the FP adders to LVT, flops included,
-and SRAM clock buffers fed from stronger drivers closed it in the first
-attempt. In a clean clone of d40303a with build/ empty, `make signoff
-RELEASE=1` rebuilt every level from synthesis and gave SIGNOFF PASS at all
-four levels (runs 030 to 033), and the project's own checks passed at every
-level. The grade signs off with +31.2 ps of setup, +13.4 ps of hold, 3.4%
-SLVT and 76.6 mW on the workload, 3.8 mW more than the derivative at
-900 MHz, all of it dynamic. The three released levels' synthesized
-netlists, final DEFs and final netlists are byte-identical to release 1.3's
-(runs/release_1.3.sha256).
+core-clock ports and 666.6 ps kept on the fabric-clock ports. In a clean
+clone of d40303a with build/ empty, `make signoff RELEASE=1` rebuilt every
+level from synthesis and gave SIGNOFF PASS at all four levels (runs 030 to
+033), and the project's own checks passed at every level. The grade signed
+off there with +31.2 ps of setup, +13.4 ps of hold, 3.4% SLVT and 76.6 mW
+on the workload; its digests are in runs/release_1.4.sha256, and it stays
+buildable from d40303a.
 
 Release 1.3.2 (93dbe09, record 026) made the bench run the core clock at
 the period that sign-off passes it.
@@ -58,32 +74,36 @@ commit rewrites history.
 
 ## Targets and results
 
-Runs 032, 031, 030 and 033 are the release 1.4 sign-offs of `nunki_clv`,
-`nunki_clv_m4`, `nunki_clv_m4_eco` and `nunki_clv_m4_1ghz` in record 029,
-and give the figures of release 1.3.2's runs 028, 027 and 026 for the first
-three and those of the grade's recording run 029; "its build" means the
-project's own scripts on the build that the run read.
+Runs 032, 031 and 030 are the release 1.4 sign-offs of `nunki_clv`,
+`nunki_clv_m4` and `nunki_clv_m4_eco` in record 029, and give the figures of
+release 1.3.2's runs 028, 027 and 026. Run 034 is the grade's recording
+sign-off of commit 3519949 in record 034, SIGNOFF PASS with 28 checks; its
+release run has not been made. "Its build" means the project's own scripts
+on the build that the run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |
 |---|---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 032) | +36.4 ps (run 031) | +36.4 ps (run 030) | +31.2 ps at 1.000 ns (run 033) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 032) | +13.4 ps at FF (run 031) | +13.4 ps at FF (run 030); new paths +37.6 ps at FF (record 016) | +13.4 ps at FF (run 033) |
-| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 44.6 ps (its build) |
-| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 335.2 ps (its build) |
-| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 12.2 ps (its build) |
-| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 3.4% (its build) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 032) | 1.25% VDD, 1.00% VSS, estimates (run 031) | 1.25% VDD, 1.00% VSS, estimates (run 030) | 1.27% VDD, 1.02% VSS, estimates (run 033) |
-| link read, both banks | at most 6 cycles | 4 (run 032) | 4 (run 031) | 4 (run 030) | 4 (run 033) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 032) | 14, row 5: 9 (run 031) | 14, row 5: 9 (run 030) | 14, row 5: 9 (run 033) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 032) | 2,457 (run 031) | 2,457 (run 030) | 2,457, and 2,457 ns a site at most 2,500 (run 033) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 032) | 4; 9,828 (run 031) | 4; 9,828 (run 030) | 4; 9,828 (run 033) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 032) | 76,558 (run 031) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 030) | 79,667 (run 033) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 032) | +36.4 ps (run 031) | +36.4 ps (run 030) | +22.5 ps at 1.000 ns (run 034; +31.2 ps in release 1.4) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 032) | +13.4 ps at FF (run 031) | +13.4 ps at FF (run 030); new paths +37.6 ps at FF (record 016) | +12.2 ps at FF; SRAM inputs +22.3 ps, input ports +15.1 ps at FF (run 034) |
+| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 43.3 ps (its build) |
+| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 329.6 ps (its build) |
+| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 13.2 ps (its build) |
+| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 0.8% (its build; 3.4% in release 1.4) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 032) | 1.25% VDD, 1.00% VSS, estimates (run 031) | 1.25% VDD, 1.00% VSS, estimates (run 030) | 1.27% VDD, 1.02% VSS, estimates (run 034) |
+| link read, both banks | at most 6 cycles | 4 (run 032) | 4 (run 031) | 4 (run 030) | 4 (run 034) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 032) | 14, row 5: 9 (run 031) | 14, row 5: 9 (run 030) | 14, row 5: 9 (run 034) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 032) | 2,457 (run 031) | 2,457 (run 030) | 2,457, and 2,457 ns a site at most 2,500 (run 034) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 032) | 4; 9,828 (run 031) | 4; 9,828 (run 030) | 4; 9,828 (run 034) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 032) | 76,558 (run 031) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 030) | 79,667; 90,444 placed, 95,421 in release 1.4 (run 034) |
 | outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 032) | 51.7%, 1.592; die 281.124 x 178.200 um (run 031) | the derivative's (run 030) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
 | metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 030) | none |
 | spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 032) | 28 and 18; 99.5%, 98.9% (run 031) | 28 and 18; 99.5%, 98.9% (run 030) | 28 and 18; 99.5%, 98.9% (run 033) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 032) | 28 and 18; 99.5%, 98.9% (run 031) | 28 and 18; 99.5%, 98.9% (run 030) | 28 and 18; 99.5%, 98.9% (run 034) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 032) | 72.8 mW, estimate (run 031) | 72.8 mW, estimate (run 030) | 76.6 mW, estimate (run 033) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 032) | 72.8 mW, estimate (run 031) | 72.8 mW, estimate (run 030) | 75.1 mW, estimate (run 034; 76.6 mW in release 1.4) |
+| hold buffers, the grade | at most half of release 1.4's 7,813 | | | | 2,877 (run 034) |
+| standard cells' power on the workload, TT, the grade | at least 5% under release 1.4's 29.54 mW | | | | 28.06 mW, -5.0%: internal 18.47 (-4.3%), switching 9.56 (-6.1%), leakage 0.024 mW (-62%), estimate (run 034) |
+| cell area, the grade | at least 3% under release 1.4's 14,328 um2 | | | | 13,728 um2, -4.2% (run 034) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -96,6 +116,19 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
+- Power and area recovery on the speed grade (record 034), on run 034
+  (SIGNOFF PASS at 1.000 ns, 28 checks, figures recorded) and the project's
+  own checks on its build: clock report (skew 43.3 ps, insertion 329.6 ps,
+  port spread 13.2 ps), utilization, SLVT share (0.8%), bus plan,
+  floorplan and scan settings, spare cells, meeting count (20), late-reset
+  window (20 of 20), drop-in LEF against the derivative's, equivalence of
+  the final netlist with the patched RTL (EQUIVALENT), the scan shift through
+  all nine re-stitched chains (18,184 flops, 128 bits out intact on each, no
+  spare on a chain) and the four-state reset simulation. Every goal of the
+  recovery is met: hold buffers 2,877 against at most 3,906, standard-cell
+  power 5.0% under release 1.4's, cell area 4.2% under, setup +22.5 ps
+  against +20 ps, hold met at SS, TT and FF in both modes. Review findings P1
+  to P5 are closed with the runs and checks named in doc/design_review.rst.
 - Release 1.3.2, record 026: the release sign-off gave SIGNOFF PASS at all
   three levels in a clean clone (runs 026, 027 and 028), with the lock and
   every recorded figure among the passed checks. The project's own scripts
@@ -156,21 +189,28 @@ Closed:
 - CI, 16 steps with the meeting count and the late-reset window, passed from
   a clean clone with an empty HOME, in 18 minutes for 93dbe09, beside the release runs (record 026).
 
-Open, rows of signoff/pending added after the release commit of 1.4:
+Open:
+- The release run of 1.5, `make signoff RELEASE=1` at all four levels from a
+  clean checkout, has not been made; the grade's digests for
+  runs/release_1.5.sha256 come from it.
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
   and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
   judged unreachable at the ports in tb/README.rst. The default draw and
   seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
   level (record 026).
-- Hand-off views of the grade (`make views-check-1ghz`, listed miss
-  `views-check-1ghz`): the Liberty model times the hold of `inv_tready` 7.9
-  ps below the routed block at SS (47.2 against 55.0 ps) and 3.5 ps below at
-  FF, outside the check's 2 ps. The model is pessimistic there, so a top that
-  meets it meets the block. The other 34 Liberty figures, the 24 SDC
-  figures, the LEF and both netlists pass (record 029).
-- Fences and skew spent on purpose, the second and third levers of the
-  grade's plan, were not tried, since the first attempt met 1.000 ns. Only
-  the default mutant draw ran at the grade.
+- The layout tool's timing-model writer counts the speed-up of two gate
+  inputs that carry one signal about twice; on release 1.4's grade that made
+  the Liberty model read `inv_tready`'s hold 7.9 ps pessimistic at SS
+  (runs/views-readback.rst). On run 034's layout `make views-check-1ghz`
+  passes every figure, and the pending row is gone, but the writer's
+  behaviour stands for any input whose hold path passes such a gate.
+- The grade's margins are thin: its standard-cell power is 0.006 mW inside
+  the 5% goal, and its internal power alone fell 4.3%; sign-off and the
+  flow's timer differ by up to 13 ps at SRAM inputs and 9 ps at long scan
+  hops, which the margins of record 034 cover; and the ECO stage opens a
+  round on every build for its 16 ps setup margin (the hold target alone
+  would not open one). The SRAM clock arrival lever, fences and useful skew
+  were not tried. Only the default mutant draw ran at the grade.
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
@@ -241,16 +281,16 @@ figures beside `nunki_clv`'s.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, the sign-off reports of release runs 028, 027 and 026 and of the grade's run 029 (signoff_excerpt*.txt) |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, layout pictures, the sign-off reports of release runs 028, 027 and 026 and of the grade's run 034 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |
 | tests/cases/ | generated test inputs and expected outputs |
 | constraints/ | SDC of the functional and shift modes |
-| flow/ | layout and view scripts, one per stage, and the derivative's settings |
-| scripts/ | the project's own checks, the unit map and the CI script |
-| signoff/ | sign-off configurations of the three levels, locked limits and pending list |
-| designs/ | the design files of the derivative, which defines NUNKI_NUM_MULT as 4, and of the ECO level, which names the patched copies |
+| flow/ | layout and view scripts, one per stage, and the settings of the derivative and the speed grade |
+| scripts/ | the project's own checks, the unit map, the power and hold-buffer measurements, and the CI script |
+| signoff/ | sign-off configurations of the four levels, locked limits and pending list |
+| designs/ | the design files of the derivative, which defines NUNKI_NUM_MULT as 4, of the ECO level, which names the patched copies, and of the speed grade, which names them at 1.000 ns |
 | eco/ | the RTL and testbench patches of the ECO level |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and steps |
 | runs/ | run table and run records |
@@ -260,10 +300,11 @@ figures beside `nunki_clv`'s.
 The project needs the installed `signoff` command, which is its sign-off,
 and the tools listed in tools/README.rst. Every target below builds
 `nunki_clv`. The same target with `-m4` appended (`make signoff-m4`,
-`make place-m4`) builds `nunki_clv_m4` in build/nunki_clv_m4, and with `-eco`
+`make place-m4`) builds `nunki_clv_m4` in build/nunki_clv_m4, with `-eco`
 appended (`make signoff-eco`, `make final-eco`) the ECO level in
 build/nunki_clv_m4_eco, from the derivative's final DEF, which it rebuilds
-first.
+first, and with `-1ghz` appended (`make signoff-1ghz`, `make views-1ghz`)
+the speed grade in build/nunki_clv_m4_1ghz.
 
 - `make ci`: the test command, run by continuous integration in about 20
   minutes: the model's self-test, `signoff run --only
@@ -276,7 +317,9 @@ first.
   `nunki_clv_m4`, `signoff run --only lock,design,bench`, the flow through
   placement with its checks, equivalence, early sign-off and the reset and
   scan simulations; then the ECO level's patches with their test on a moved
-  hunk context, and its `signoff run --only lock,design,bench`.
+  hunk context, and its `signoff run --only lock,design,bench`; then, for
+  the speed grade, the flow through placement with its checks, `signoff run
+  --only lock,design,bench` at 1.000 ns and its early sign-off.
 - `make signoff`: rebuilds to GDS and runs the whole sign-off, compared with
   runs/signoff.csv, and the project's own checks (about 50 minutes from a
   clean checkout). `make signoff RELEASE=1` adds the release bars and, with no
@@ -286,6 +329,11 @@ first.
 - `make views`, `make views-check`: the hand-off views and their read-back.
 - `make unit-map`, `make unit-sizes`: the placed cells and the synthesized
   cells by unit.
+- `make power-classes`, after a sign-off: the sign-off's power per instance
+  by class of cell, threshold and clock gate; `make hold-buffers`: the hold
+  buffers by path kind and stage, with the drift of hold slack between the
+  stages' parasitics; `make hold-map-1ghz HOLD_MAP_BEFORE=DEF`: the grade's
+  hold buffers beside those of another layout.
 - `make -f tb/bench.mk bench`: the twelve bench runs in Verilator.
 - `make bench-meet`, `make test-bench-meet`: the backpressure run with a
   monitor inside the design that counts the block buffer's read-write

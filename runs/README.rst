@@ -409,7 +409,7 @@ speed grade from the clean clone of release 1.4 (record 029).
      - 13,728
      - 034-recovery.rst
    * - 034 ``nunki_clv_m4_1ghz``, recovery attempt 9, recording run
-     - 3519949 (working build)
+     - 45a4aa8 (working build)
      - GDS, ``make signoff-record``, SIGNOFF PASS; the project's scripts pass
      - +22.5
      - 0

@@ -77,8 +77,9 @@ commit rewrites history.
 Runs 032, 031 and 030 are the release 1.4 sign-offs of `nunki_clv`,
 `nunki_clv_m4` and `nunki_clv_m4_eco` in record 029, and give the figures of
 release 1.3.2's runs 028, 027 and 026. Run 034 is the grade's recording
-sign-off of commit 3519949 in record 034, SIGNOFF PASS with 28 checks; its
-release run has not been made. "Its build" means the project's own scripts
+sign-off in record 034, SIGNOFF PASS with 28 checks, on the tree of commit
+45a4aa8 (the flow of 3519949, the documents as they were read); its release
+run has not been made. "Its build" means the project's own scripts
 on the build that the run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |

@@ -193,7 +193,10 @@ Closed:
 Open:
 - The release run of 1.5, `make signoff RELEASE=1` at all four levels from a
   clean checkout, has not been made; the grade's digests for
-  runs/release_1.5.sha256 come from it.
+  runs/release_1.5.sha256 come from it (pending row `release-1.5`).
+- CI took 21.8 minutes on 1f8797b from a clean clone with an empty HOME and
+  nothing else running, over its 20-minute aim, with all 19 steps passing
+  (pending row `ci-time`).
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
   and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
   judged unreachable at the ports in tb/README.rst. The default draw and

@@ -35,7 +35,7 @@ hold buffers in release 1.4 and now). The routed pictures, doc/layout.png,
 doc/layout_m4.png, doc/layout_m4_eco.png and doc/layout_m4_1ghz.png, have
 the placed pictures' width, with each signal layer in its own colour.
 
-**Release 1.5 is in preparation; its release run has not been made.** It
+**Release 1.5 is in preparation; its release run is being made.** It
 recovers area and power on the speed grade `nunki_clv_m4_1ghz` (record 034)
 with the grade's function, pins, outline, mesh, spare groups and timing
 bars unchanged. Hold is repaired by path kind to margins sized from the
@@ -192,11 +192,11 @@ Closed:
 
 Open:
 - The release run of 1.5, `make signoff RELEASE=1` at all four levels from a
-  clean checkout, has not been made; the grade's digests for
-  runs/release_1.5.sha256 come from it (pending row `release-1.5`).
+  clean checkout, is being made on the commit that empties the pending list;
+  the grade's digests for runs/release_1.5.sha256 come from it. The rows
+  emptied for it return with its records where they still apply.
 - CI took 21.8 minutes on 1f8797b from a clean clone with an empty HOME and
-  nothing else running, over its 20-minute aim, with all 19 steps passing
-  (pending row `ci-time`).
+  nothing else running, over its 20-minute aim, with all 19 steps passing.
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
   and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
   judged unreachable at the ports in tb/README.rst. The default draw and

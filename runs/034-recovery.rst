@@ -232,19 +232,27 @@ buffers are removed.
      - 19
      - 518
      - 156
+   * - reset synchronizer input (``shift``)
+     - 5
+     - 0
+     - 1
+     - 6
+     - 3
    * - all
-     - 3,538
+     - 3,543
      - 2,116
-     - 2,153
-     - 7,807
-     - 5,466
+     - 2,154
+     - 7,813
+     - 5,469
 
-(The power table counts 7,813: six buffers named ``hold`` that the route and
-ECO stages resized count there and not here.) No hold buffer sits on a
-reset path or ahead of an output port. FF asks for every scan hop, flop and
-SRAM buffer; SS asks for 130 of the 156 input-port endpoints, whose minimum
-input delay counts from the mean clock arrival. Both modes see the same
-slack at an SI pin.
+No hold buffer sits ahead of an output port. FF asks for every scan hop,
+flop and SRAM buffer; SS asks for 130 of the 156 input-port endpoints, whose
+minimum input delay counts from the mean clock arrival, and for one of the
+three reset synchronizer inputs. Both modes see the same slack at an SI pin.
+The six buffers of the reset synchronizers sit inside their kept modules
+(``u_cdc.u_core_reset_sync/hold13068``); the first version of the script
+matched top-level names alone and left them out, and the table above is
+from the corrected script (record 035).
 
 .. list-table:: Hold slack at FF of the buffered endpoints without their buffers (ps)
    :header-rows: 1
@@ -274,6 +282,11 @@ slack at an SI pin.
      - -27.0
      - -24.3
      - 22 of 156
+   * - reset synchronizer input
+     - -20.3
+     - -20.3
+     - -4.0
+     - 1 of 3
 
 With the buffers, the scan hops end at +17.1 ps or more (median +31.6) and
 the SRAM inputs at +18.4 ps or more. Two causes stand out in the logs.
@@ -330,8 +343,8 @@ estimate moves.
 
 Without any hold buffer, 242 scan hops miss hold at FF (831 ps short in
 all), 354 are under 2 ps (1,430 ps), 179 SRAM inputs miss (1,509 ps) and
-533 are under 10 ps (4,851 ps), and 134 input ports miss by about 28 ps each
-(3,699 ps).
+533 are under 10 ps (4,851 ps), 134 input ports miss by about 28 ps each
+(3,699 ps), and two reset synchronizer inputs miss (38 ps).
 
 Expected savings
 ~~~~~~~~~~~~~~~~
@@ -364,6 +377,10 @@ Attempts
 Each attempt ran from release 1.4's placement (unchanged, since every lever
 acts from the clock tree on) through the ECO and final stages in a build
 folder of its own, and the hold buffers were counted on its ECO database.
+The counts of attempts 1 to 8 leave out the three to six buffers inside the
+kept reset synchronizers and clock gates, which the first version of the
+counting script missed (record 035); release 1.4's and attempt 9's are the
+corrected script's.
 Where the table gives sign-off figures, ``signoff run --only
 power,slack,placement`` ran on the attempt's final DEF and GDS with its own
 ``--out``; power is the standard cells' from its power per instance.
@@ -380,7 +397,7 @@ power,slack,placement`` ran on the attempt's final DEF and GDS with its own
      - Standard cells mW
    * - release 1.4
      - flat 10 ps at every stage
-     - 7,807
+     - 7,813
      - +16.2, +13.6
      - +31.2, +13.4
      - 14,328
@@ -447,7 +464,7 @@ power,slack,placement`` ran on the attempt's final DEF and GDS with its own
      - not run
    * - 9
      - a failing batch of routed swaps tried again in halves
-     - 2,873
+     - 2,877
      - +16.0, +11.6
      - +22.5, +12.2
      - 13,728
@@ -540,11 +557,11 @@ checks then passed on the same build (``make own-checks-1ghz``).
      - +15.1 ps (``ahb_hwrite`` to ``u_regs.data_write``)
    * - hold buffers
      - 7,813
-     - 2,877 (2,364 at SRAM inputs, 292 at input ports, 207 on scan hops,
-       10 between registers)
+     - 2,877 (2,364 at SRAM inputs, 293 at input ports, 207 on scan hops,
+       10 between registers, 3 at reset synchronizer inputs)
    * - masters of the hold buffers
      - BUFx2 5,645, BUFx4 2,168
-     - HB1xp67 2,018, HB2xp67 526, HB3xp67 175, HB4xp67 116, BUFx2 32,
+     - HB1xp67 2,019, HB2xp67 527, HB3xp67 177, HB4xp67 116, BUFx2 32,
        BUFx4 6
    * - placed cells
      - 95,421
@@ -622,7 +639,7 @@ Not run
 -------
 
 The release run of all four levels from a clean checkout was not made in
-this record. ``nunki_clv`` and the ECO level were not rebuilt with the new
-scripts; the derivative was, from its placement, and its final DEF and
-netlist match runs/release_1.3.sha256. Mutant draws other than the default
-did not run at the grade.
+this record; it is record 035. ``nunki_clv`` and the ECO level were not
+rebuilt with the new scripts here; the derivative was, from its placement,
+and its final DEF and netlist match runs/release_1.3.sha256. Mutant draws
+other than the default did not run at the grade here; record 035 has them.

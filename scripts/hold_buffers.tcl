@@ -26,14 +26,15 @@ foreach stage {cts route eco} {
   set stream [open $build/$stage/$stage.def]
   set text [read $stream]
   close $stream
-  foreach {match name} [regexp -all -inline -line {^\s*-\s+(hold\d+)\s} $text] {
+  foreach {match name} [regexp -all -inline -line {^\s*-\s+((?:\S+/)?hold\d+)\s} $text] {
     if {![dict exists $stage_of $name]} {
       dict set stage_of $name $stage
     }
   }
 }
+# buffers inside the kept modules carry the module's path (u_cdc.u_core_reset_sync/hold<n>)
 set buffers [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![regexp {(^|/)hold\d+$} [$inst getName]]} continue
   $inst getName
 }]]
 if {[llength $buffers] == 0} {

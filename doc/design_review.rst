@@ -326,7 +326,7 @@ runs/, record 034.
        sign-off's power per instance, with the 21 macros as a line of their
        own (``make power-classes``). Record 029's table is corrected.
      - the class table of release 1.4 (29.54 mW) and of the grade's recording
-       run (record 034)
+       run (record 034), and the same table on release run 038 (record 035)
    * - P2
      - A hold margin sized to the stage-to-extraction drift would leave the
        SRAM inputs, whose view is typical only with a constant 50 ps hold,
@@ -339,7 +339,7 @@ runs/, record 034.
        extraction; only register paths and scan hops take the sized margins.
        ``eco_hold_target`` is 6 ps with a route-stage margin of 6 ps.
      - the grade's hold report at FF with the worst SRAM-input and port
-       paths (record 034)
+       paths (record 034), on the layout that release run 038 signed off
    * - P3
      - Hold levers could not be judged at placement or global routing: the
        first hold repair is at the clock tree, the SRAM inputs are repaired on
@@ -362,7 +362,7 @@ runs/, record 034.
        the spare flops stay off the chains.
      - the scan shift simulation of the grade's final netlist through all
        nine chains, the chain trace (no spare on a chain), the sign-off's
-       structure check (record 034)
+       structure check (record 034, and release run 038 in record 035)
    * - P5
      - The ``dont_use`` list bars the kit's delay cells and keeps every
        repair pass from moving a flop back to RVT.

@@ -6,14 +6,15 @@ something. Slack is at the SS corner in the ``func`` mode with 5% OCV and the
 33 ps setup uncertainty, in ps, from the stage named. A record of each run
 with a name stands beside this file.
 
-Two digest files stand here too, both written by ``sha256sum``.
+Digest files stand here too, each written by ``sha256sum``.
 ``nunki_clv_m4_release_1.2.sha256`` holds the derivative's final DEF of a
 rebuild of release 1.2, which the ECO level checks before it starts (record
 016). ``release_1.3.sha256`` holds the synthesized netlists, final DEFs and
 final netlists of all three levels from the clean clone of release 1.3
 (record 017), and later releases are held to it with ``sha256sum -c`` in
 build/ (record 020). ``release_1.4.sha256`` holds the same three files of the
-speed grade from the clean clone of release 1.4 (record 029).
+speed grade from the clean clone of release 1.4 (record 029), and
+``release_1.5.sha256`` those of release 1.5 (record 035).
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +419,43 @@ speed grade from the clean clone of release 1.4 (record 029).
      - 0 (router and deck)
      - 13,728
      - 034-recovery.rst
+   * - 035 release 1.5, ``nunki_clv_m4_eco``
+     - 0d3fdf2 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS, [frozen] 13 of 13; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,063
+     - 035-release.rst
+   * - 036 release 1.5, ``nunki_clv_m4``
+     - 0d3fdf2 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +36.4
+     - 0
+     - +13.4
+     - none over the real capacity
+     - 0 (router and deck)
+     - 14,063
+     - 035-release.rst
+   * - 037 release 1.5, ``nunki_clv``
+     - 0d3fdf2 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +55.1
+     - 0
+     - +9.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 12,434
+     - 035-release.rst
+   * - 038 release 1.5, ``nunki_clv_m4_1ghz``
+     - 0d3fdf2 (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS, record 31 of 31; the project's scripts pass
+     - +22.5
+     - 0
+     - +12.2
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,728
+     - 035-release.rst

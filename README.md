@@ -35,9 +35,8 @@ hold buffers in release 1.4 and now). The routed pictures, doc/layout.png,
 doc/layout_m4.png, doc/layout_m4_eco.png and doc/layout_m4_1ghz.png, have
 the placed pictures' width, with each signal layer in its own colour.
 
-**Release 1.5 is in preparation; its release run is being made.** It
-recovers area and power on the speed grade `nunki_clv_m4_1ghz` (record 034)
-with the grade's function, pins, outline, mesh, spare groups and timing
+**Release 1.5 is commit 0d3fdf2.** It recovers area and power on the
+speed grade `nunki_clv_m4_1ghz` (record 034) with the grade's function, pins, outline, mesh, spare groups and timing
 bars unchanged. Hold is repaired by path kind to margins sized from the
 measured drift of hold slack, without the repair's padding of narrowly met
 endpoints and with the kit's delay cells; the scan chains are stitched again
@@ -48,10 +47,13 @@ drives and RVT where slack allows. On the grade's recording sign-off, run 034
 cell area from 14,328 to 13,728 um2 (-4.2%), and the standard cells' power on
 the workload at TT from 29.54 to 28.06 mW (-5.0%: internal -4.3%, switching
 -6.1%, leakage -62%), for 8.7 ps of setup (+31.2 to +22.5 ps) and 1.2 ps of
-hold at FF (+13.4 to +12.2 ps). The shared scripts change only under the
-grade's settings: the derivative rebuilt from its placement with them gives
-the final DEF and netlist of runs/release_1.3.sha256; `nunki_clv` and the
-ECO level were not rebuilt, and the release run is to check all three.
+hold at FF (+13.4 to +12.2 ps). In a clean clone of 0d3fdf2 with build/
+empty, `make signoff RELEASE=1` rebuilt every level from synthesis and gave
+SIGNOFF PASS at all four levels (runs 035 to 038, record 035), and the
+project's own checks passed at every level. The grade's layout is run 034's
+byte for byte, and its digests are in runs/release_1.5.sha256. The shared
+scripts change only under the grade's settings, and the three older levels
+match runs/release_1.3.sha256 on all nine files.
 
 **Release 1.4 is commit d40303a.** It adds the speed grade
 `nunki_clv_m4_1ghz` (record 029), built from copies of the locked RTL and
@@ -68,43 +70,42 @@ buildable from d40303a.
 Release 1.3.2 (93dbe09, record 026) made the bench run the core clock at
 the period that sign-off passes it.
 
-Releases 1.3.2 (93dbe09), 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
+Releases 1.4 (d40303a), 1.3.2 (93dbe09), 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own commits, and no later
 commit rewrites history.
 
 ## Targets and results
 
-Runs 032, 031 and 030 are the release 1.4 sign-offs of `nunki_clv`,
-`nunki_clv_m4` and `nunki_clv_m4_eco` in record 029, and give the figures of
-release 1.3.2's runs 028, 027 and 026. Run 034 is the grade's recording
-sign-off in record 034, SIGNOFF PASS with 28 checks, on the tree of commit
-45a4aa8 (the flow of 3519949, the documents as they were read); its release
-run has not been made. "Its build" means the project's own scripts
-on the build that the run read.
+Runs 037, 036, 035 and 038 are the release 1.5 sign-offs of `nunki_clv`,
+`nunki_clv_m4`, `nunki_clv_m4_eco` and `nunki_clv_m4_1ghz` in record 035,
+from a clean clone of 0d3fdf2. The first three give the figures of release
+1.4's runs 032, 031 and 030, and the grade's those of its recording run 034
+(record 034) on the same layout. "Its build" means the project's own scripts
+on the build that the release run read.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |
 |---|---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 032) | +36.4 ps (run 031) | +36.4 ps (run 030) | +22.5 ps at 1.000 ns (run 034; +31.2 ps in release 1.4) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 032) | +13.4 ps at FF (run 031) | +13.4 ps at FF (run 030); new paths +37.6 ps at FF (record 016) | +12.2 ps at FF; SRAM inputs +22.3 ps, input ports +15.1 ps at FF (run 034) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 037) | +36.4 ps (run 036) | +36.4 ps (run 035) | +22.5 ps at 1.000 ns (run 038; +31.2 ps in release 1.4) |
+| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 037) | +13.4 ps at FF (run 036) | +13.4 ps at FF (run 035); new paths +37.6 ps at FF (record 016) | +12.2 ps at FF (run 038); SRAM inputs +22.3 ps, input ports +15.1 ps at FF (run 034, the same layout) |
 | clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 43.3 ps (its build) |
 | insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 329.6 ps (its build) |
 | port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 13.2 ps (its build) |
 | SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 0.8% (its build; 3.4% in release 1.4) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 032) | 1.25% VDD, 1.00% VSS, estimates (run 031) | 1.25% VDD, 1.00% VSS, estimates (run 030) | 1.27% VDD, 1.02% VSS, estimates (run 034) |
-| link read, both banks | at most 6 cycles | 4 (run 032) | 4 (run 031) | 4 (run 030) | 4 (run 034) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 032) | 14, row 5: 9 (run 031) | 14, row 5: 9 (run 030) | 14, row 5: 9 (run 034) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 032) | 2,457 (run 031) | 2,457 (run 030) | 2,457, and 2,457 ns a site at most 2,500 (run 034) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 032) | 4; 9,828 (run 031) | 4; 9,828 (run 030) | 4; 9,828 (run 034) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 032) | 76,558 (run 031) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 030) | 79,667; 90,444 placed, 95,421 in release 1.4 (run 034) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 032) | 51.7%, 1.592; die 281.124 x 178.200 um (run 031) | the derivative's (run 030) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 030) | none |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 037) | 1.25% VDD, 1.00% VSS, estimates (run 036) | 1.25% VDD, 1.00% VSS, estimates (run 035) | 1.27% VDD, 1.02% VSS, estimates (run 038) |
+| link read, both banks | at most 6 cycles | 4 (run 037) | 4 (run 036) | 4 (run 035) | 4 (run 038) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 037) | 14, row 5: 9 (run 036) | 14, row 5: 9 (run 035) | 14, row 5: 9 (run 038) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 037) | 2,457 (run 036) | 2,457 (run 035) | 2,457, and 2,457 ns a site at most 2,500 (run 038) |
+| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 037) | 4; 9,828 (run 036) | 4; 9,828 (run 035) | 4; 9,828 (run 038) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 037) | 76,558 (run 036) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 035) | 79,667; 90,444 placed, 95,421 in release 1.4 (run 038) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 037) | 51.7%, 1.592; die 281.124 x 178.200 um (run 036) | the derivative's (run 035) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 035) | none |
 | spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 032) | 28 and 18; 99.5%, 98.9% (run 031) | 28 and 18; 99.5%, 98.9% (run 030) | 28 and 18; 99.5%, 98.9% (run 034) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 037) | 28 and 18; 99.5%, 98.9% (run 036) | 28 and 18; 99.5%, 98.9% (run 035) | 28 and 18; 99.5%, 98.9% (run 038) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 032) | 72.8 mW, estimate (run 031) | 72.8 mW, estimate (run 030) | 75.1 mW, estimate (run 034; 76.6 mW in release 1.4) |
-| hold buffers, the grade | at most half of release 1.4's 7,813 | | | | 2,877 (run 034) |
-| standard cells' power on the workload, TT, the grade | at least 5% under release 1.4's 29.54 mW | | | | 28.06 mW, -5.0%: internal 18.47 (-4.3%), switching 9.56 (-6.1%), leakage 0.024 mW (-62%), estimate (run 034) |
-| cell area, the grade | at least 3% under release 1.4's 14,328 um2 | | | | 13,728 um2, -4.2% (run 034) |
+| power on the workload, TT | none | 63.9 mW, estimate (run 037) | 72.8 mW, estimate (run 036) | 72.8 mW, estimate (run 035) | 75.1 mW, estimate (run 038; 76.6 mW in release 1.4) |
+| hold buffers, the grade | at most half of release 1.4's 7,813 | | | | 2,877 (run 038's build) |
+| standard cells' power on the workload, TT, the grade | at least 5% under release 1.4's 29.54 mW | | | | 28.06 mW, -5.0%: internal 18.47 (-4.3%), switching 9.56 (-6.1%), leakage 0.024 mW (-62%), estimate (run 038) |
+| cell area, the grade | at least 3% under release 1.4's 14,328 um2 | | | | 13,728 um2, -4.2% (run 038) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -117,9 +118,15 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
-- Power and area recovery on the speed grade (record 034), on run 034
-  (SIGNOFF PASS at 1.000 ns, 28 checks, figures recorded) and the project's
-  own checks on its build: clock report (skew 43.3 ps, insertion 329.6 ps,
+- Release 1.5, record 035: SIGNOFF PASS at all four levels in a clean clone
+  of 0d3fdf2 (runs 035 to 038), every project check passing, the three older
+  levels byte-identical to release 1.3 and the grade to its recording run
+  034. CI, now in three lanes side by side, passed from a clean clone with an
+  empty HOME in 9.8 minutes for 965c52f, beside the release runs.
+- Power and area recovery on the speed grade (record 034), on its recording
+  run 034 (SIGNOFF PASS at 1.000 ns, 28 checks, figures recorded) and release
+  run 038 (29 checks with the record), and the project's own checks on the
+  release build: clock report (skew 43.3 ps, insertion 329.6 ps,
   port spread 13.2 ps), utilization, SLVT share (0.8%), bus plan,
   floorplan and scan settings, spare cells, meeting count (20), late-reset
   window (20 of 20), drop-in LEF against the derivative's, equivalence of
@@ -161,15 +168,15 @@ Closed:
   buffer's grant beside a write) are still caught, at 1.000 ns too. Coverage
   is 99.5% of lines and 98.9% of branches at all three levels (runs 026 to
   028). Caught of 30 over all modules and of 20 in control logic, each draw
-  with its own `--out` on c2638bd:
+  with its own `--out`, on c2638bd and, for the grade, on 0d3fdf2 (record 035):
 
-  | Draw | `nunki_clv` | `nunki_clv_m4` | `nunki_clv_m4_eco` |
-  |---|---|---|---|
-  | default | 28, 18 | 28, 18 | 28, 18 |
-  | seed 2 | 27, 19 | 27, 20 | not run |
-  | seed 3 | 25, 18 (below the bar) | 25, 17 (below the bar) | not run |
-  | seed 4 | 29, 15 | 27, 15 | not run |
-  | seed 5 | 28, 18 | 28, 18 | not run |
+  | Draw | `nunki_clv` | `nunki_clv_m4` | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` |
+  |---|---|---|---|---|
+  | default | 28, 18 | 28, 18 | 28, 18 | 28, 18 |
+  | seed 2 | 27, 19 | 27, 20 | not run | 27, 20 |
+  | seed 3 | 25, 18 (below the bar) | 25, 17 (below the bar) | not run | 25, 17 (below the bar) |
+  | seed 4 | 29, 15 | 27, 15 | not run | 27, 16 |
+  | seed 5 | 28, 18 | 28, 18 | not run | 28, 18 |
 - The bench catches every mutant survivor that a test at the ports was found
   to reach (release 1.3.1, record 020); every other survivor has a reason in
   tb/README.rst.
@@ -187,21 +194,14 @@ Closed:
   two moved pins of one read-multiplexer cell, no cell added, removed, moved
   or resized, fill included; V5 to M9, pins, outline and clock tree
   unchanged; 17 nets rerouted, exactly the nets that the change connects.
-- CI, 16 steps with the meeting count and the late-reset window, passed from
-  a clean clone with an empty HOME, in 18 minutes for 93dbe09, beside the release runs (record 026).
 
 Open:
-- The release run of 1.5, `make signoff RELEASE=1` at all four levels from a
-  clean checkout, is being made on the commit that empties the pending list;
-  the grade's digests for runs/release_1.5.sha256 come from it. The rows
-  emptied for it return with its records where they still apply.
-- CI took 21.8 minutes on 1f8797b from a clean clone with an empty HOME and
-  nothing else running, over its 20-minute aim, with all 19 steps passing.
-- Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3
-  and `nunki_clv_m4` seed 3, 25 of 30 each. Their five survivors each are
-  judged unreachable at the ports in tb/README.rst. The default draw and
-  seeds 2, 4 and 5 pass at both base levels, and the default draw at the ECO
-  level (record 026).
+- Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3,
+  `nunki_clv_m4` seed 3 and `nunki_clv_m4_1ghz` seed 3, 25 of 30 each. Their
+  five survivors each are judged unreachable at the ports in tb/README.rst;
+  the grade's seed 3 draws the derivative's mutants, survivors included. The
+  default draw and seeds 2, 4 and 5 pass at both base levels and at the
+  grade, and the default draw at the ECO level (records 026 and 035).
 - The layout tool's timing-model writer counts the speed-up of two gate
   inputs that carry one signal about twice; on release 1.4's grade that made
   the Liberty model read `inv_tready`'s hold 7.9 ps pessimistic at SS
@@ -214,7 +214,9 @@ Open:
   hops, which the margins of record 034 cover; and the ECO stage opens a
   round on every build for its 16 ps setup margin (the hold target alone
   would not open one). The SRAM clock arrival lever, fences and useful skew
-  were not tried. Only the default mutant draw ran at the grade.
+  were not tried. The hold-buffer counts of record 034's attempts 1 to 8 leave
+  out the three to six buffers inside the kept modules, which the counting
+  script missed until record 035.
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
@@ -285,7 +287,7 @@ figures beside `nunki_clv`'s.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, layout pictures, the sign-off reports of release runs 028, 027 and 026 and of the grade's run 034 (signoff_excerpt*.txt) |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, layout pictures, the sign-off reports of release 1.5's runs 037, 036, 035 and 038 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |

@@ -10,8 +10,8 @@ Release runs 035 to 038
 
 In a clean clone of 0d3fdf2 beside the locked limits, with build/ empty,
 ``make signoff RELEASE=1`` rebuilt every level from synthesis and exited 0
-after 8,053 s, beside two CI runs and the grade's mutant draws, so every own
-check passed at every level.
+after 8,053 s, beside two CI runs and five mutant draws, so every own check
+passed at every level.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +79,9 @@ Goals of the recovery on run 038
 
 The power classes come from ``make power-classes-1ghz`` on run 038's power
 per instance, and their table equals run 034's line for line. The hold
-buffers come from ``make hold-buffers-1ghz`` on the clone's build (2,364 at
-SRAM inputs, 293 at input ports, 207 on scan hops, 10 between registers and
-3 at the reset synchronizers' inputs). The standard-cell power passes its
+buffers come from scripts/hold_buffers.tcl, as corrected below, on the
+clone's build (2,364 at SRAM inputs, 293 at input ports, 207 on scan hops,
+10 between registers and 3 at the reset synchronizers' inputs). The standard-cell power passes its
 goal by 0.006 mW and setup its floor by 2.5 ps, as on run 034.
 
 The grade's own checks in the release: clock report (skew 43.3, insertion
@@ -175,6 +175,10 @@ folder of its own. It passed from clean clones with an empty HOME:
      - three
      - 9.8 minutes
      - the release runs
+   * - 5e889e6
+     - three
+     - 7.6 minutes
+     - nothing
 
 Not run
 -------

@@ -122,7 +122,8 @@ Closed:
   of 0d3fdf2 (runs 035 to 038), every project check passing, the three older
   levels byte-identical to release 1.3 and the grade to its recording run
   034. CI, now in three lanes side by side, passed from a clean clone with an
-  empty HOME in 9.8 minutes for 965c52f, beside the release runs.
+  empty HOME in 9.8 minutes for 965c52f beside the release runs, and in
+  7.6 minutes for 5e889e6 with nothing else running.
 - Power and area recovery on the speed grade (record 034), on its recording
   run 034 (SIGNOFF PASS at 1.000 ns, 28 checks, figures recorded) and release
   run 038 (29 checks with the record), and the project's own checks on the

@@ -96,6 +96,15 @@ spare flops on a chain), the scan shift through all nine chains (128 bits
 out intact on each) and the four-state reset simulation at 1.000 ns. The
 sign-off reports stand in doc/signoff_excerpt*.txt.
 
+Hand-off views
+--------------
+
+``make views-check-1ghz`` in the clone, on the views written from run 038's
+database, passed every figure in 787 s: the 36 Liberty and 24 SDC figures,
+the LEF against the layout and the derivative's (375 pins and every other
+line equal), and both netlists. ``inv_tready``'s hold reads 94.3 ps in the
+block and 94.1 ps in the model at SS, and 37.6 and 37.5 ps at FF.
+
 Hold buffers in the kept modules
 --------------------------------
 
@@ -179,6 +188,10 @@ folder of its own. It passed from clean clones with an empty HOME:
      - three
      - 7.6 minutes
      - nothing
+   * - 87dda17
+     - three
+     - 7.8 minutes
+     - the grade's views check
 
 Not run
 -------

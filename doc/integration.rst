@@ -505,7 +505,7 @@ sequence in full (section Clocks, resets and crossings).
      - Alone, at the ports
      - After release
    * - ``core_rst_n``
-     - 20 ns (18 core cycles)
+     - at least 18 ``core_clk`` cycles and 9 ``fabric_clk`` cycles, 20 ns at the rated clocks
      - ``link_tready`` and ``inv_tvalid`` fall. The inverse stream stops at a
        beat boundary as the sink sees it, and an offered beat is withdrawn.
        The running job is abandoned. STATUS shows the core in reset, and a
@@ -515,7 +515,7 @@ sequence in full (section Clocks, resets and crossings).
        Software then starts a new job, and the memory subsystem restarts from
        site 0 with ``link_tuser``.
    * - ``fabric_rst_n``
-     - 20 ns (9 fabric cycles)
+     - at least 18 ``core_clk`` cycles and 9 ``fabric_clk`` cycles, 20 ns at the rated clocks
      - All AHB transfers get the two-cycle ERROR response until the fabric
        logic has left reset, and the registers return to their reset values.
        Both streams continue, and a running job finishes normally on the

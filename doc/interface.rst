@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, at least 20 ns
+     - core reset, active low, at least 18 ``core_clk`` and 9 ``fabric_clk`` cycles
    * - ``fabric_clk``
      - in
      - 1
@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      - async
-     - fabric reset, active low, at least 20 ns
+     - fabric reset, active low, at least 18 ``core_clk`` and 9 ``fabric_clk`` cycles
    * - ``link_tdata``
      - in
      - 128
@@ -194,7 +194,9 @@ high, then both high) and is given for:
   rise gets ERROR, and one sampled at the seventh or later gets OKAY (one
   edge later if the synchronizer's first stage resolves late);
 - a write of START while the core, or the core half of the start crossing, is
-  in reset, or before the first status copy after either reset has arrived;
+  in reset, or before the first status copy after either reset has arrived,
+  which is at most 12 ``fabric_clk`` cycles plus 4 ``core_clk`` cycles after
+  the reset's release;
 - a size other than 32 bits, or an address not in the table below.
 
 The ERROR logic is not held by the synchronized fabric reset, so it answers
@@ -255,21 +257,23 @@ Registers
      - LINK_READ0
      - RO
      - 0
-     - worst link-read latency of bank 0 since the last start, in cycles
+     - bits 7:0 worst link-read latency of bank 0 since the last start, in cycles
    * - 0x024
      - LINK_READ1
      - RO
      - 0
-     - worst link-read latency of bank 1
+     - bits 7:0 worst link-read latency of bank 1
    * - 0x028 to 0x03C
      - PIVOT0 to PIVOT5
      - RO
      - 0
-     - worst pivot-loop latency of rows 0 to 5, in cycles
+     - bits 7:0 worst pivot-loop latency of rows 0 to 5, in cycles
+
+A read of START returns 0, and bits that the table does not name read 0.
 
 Busy, done, core in reset, SITES_DONE and the monitors come from the status
-crossing and may be a few cycles old, and so does FRAME at ``nunki_clv`` and
-``nunki_clv_m4``. START pending is set from the accepted write until a status
+crossing and are at most 14 ``fabric_clk`` cycles plus 10 ``core_clk`` cycles
+old, and so is FRAME at ``nunki_clv`` and ``nunki_clv_m4``. START pending is set from the accepted write until a status
 copy taken after the core's acknowledge has arrived, so it gives way directly
 to busy or done.
 
@@ -314,6 +318,8 @@ Where requests meet
      - refused, ERROR.BUSY set, response OKAY
    * - START with an extent of zero
      - refused, ERROR.CONFIG set, response OKAY
+   * - START with an extent of zero while busy or pending
+     - refused, ERROR.BUSY and ERROR.CONFIG set, response OKAY
    * - write to COEFF, DIAG or EXTENTS while a job runs
      - the register changes; the running job keeps its copy from its start
    * - write of 1 to an ERROR bit in the cycle that sets it

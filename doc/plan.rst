@@ -21,7 +21,7 @@ Parameters
      - Values
      - Meaning
    * - ``NUM_MULT``
-     - 2, 4, 6
+     - 2, 4
      - real FP32 multipliers in the multiplier array
 
 The results are bit-identical for every accepted ``NUM_MULT``, because the
@@ -521,12 +521,15 @@ What each reset does alone:
   reset, which is up to the sixth fabric edge after ``fabric_rst_n`` rises.
 
 After either reset START also gets the ERROR response until the first status
-copy has crossed, so a start is never judged against a stale busy flag. On a
+copy has crossed, at most 12 ``fabric_clk`` cycles plus 4 ``core_clk`` cycles
+after the reset's release, so a start is never judged against a stale busy
+flag. On a
 core reset the fabric's status copy clears as well, so STATUS shows neither a
 stale busy flag nor a stale site count.
 
-Minimum reset length: 20 ns low at the pin for either reset (18 core cycles
-or 9 fabric cycles), which covers the two synchronizer stages of both domains,
+Minimum reset length: at least 18 ``core_clk`` cycles and 9 ``fabric_clk``
+cycles low at the pin for either reset, 20 ns at the rated clocks, which
+covers the two synchronizer stages of both domains,
 the port-closing edge and the reset of the crossings' other half.
 
 Crossings:
@@ -542,7 +545,9 @@ Crossings:
 - Status: the core captures busy, done, the framing error, the finished-site
   count and the monitors into a status holding register, raises a request,
   and the fabric loads its copy when the synchronized request arrives
-  (four-phase, repeating). A status read may be a few cycles old.
+  (four-phase, repeating). A status read is at most 14 ``fabric_clk`` cycles
+  plus 10 ``core_clk`` cycles old, with a synchronizer's first stage that
+  resolves late.
 - Resets: each domain's synchronized reset is synchronized into the other
   domain, where it clears only the request and acknowledge flops of the
   crossings, and gives STATUS its core-in-reset bit.

@@ -513,7 +513,9 @@ sequence in full (section Clocks, resets and crossings).
        answered as usual, and the fabric registers keep their values.
      - START gets the ERROR response until the first status copy has crossed.
        Software then starts a new job, and the memory subsystem restarts from
-       site 0 with ``link_tuser``.
+       site 0 with ``link_tuser``, offering its beat 0 from the fifth
+       ``core_clk`` edge after the rise. The beat offered across the reset is
+       discarded.
    * - ``fabric_rst_n``
      - at least 18 ``core_clk`` cycles and 9 ``fabric_clk`` cycles, 20 ns at the rated clocks
      - All AHB transfers get the two-cycle ERROR response until the fabric
@@ -635,7 +637,14 @@ stream). In short:
   ERROR.FRAME. The beat is still stored by its count, so the job ends on time
   with wrong values for that site.
 - After a core reset the loader has lost the job. Software starts a new job,
-  and the memory subsystem restarts from site 0 with ``link_tuser``.
+  and the memory subsystem restarts from site 0 with ``link_tuser``. The beat
+  that the link path still offers when the reset ends, held there under
+  AXI4-Stream's rules, is discarded by the next job's search whatever its
+  ``link_tuser``. The new job's beat 0 may be offered from the fifth
+  ``core_clk`` rising edge after ``core_rst_n`` rises (interface, section Link
+  stream). The abandoned job's beat 0 must not follow the held beat, so a
+  source drops it if it has not offered it yet, and a register slice that
+  the top adds on the link path keeps at most the one beat that it offers.
 
 The solver core takes the inverse stream as an AXI4-Stream sink.
 ``inv_tvalid`` and ``inv_tdata`` stay stable while ``inv_tready`` is low. Each

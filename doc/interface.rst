@@ -169,6 +169,17 @@ beats. ``link_tlast`` must be set on beat 251 of each site and only there.
 A mismatch, or ``link_tuser`` on a later beat, sets ERROR.FRAME; the beat is
 stored by its count, so the job still ends after its last site.
 
+A core reset abandons the job, but the source is not reset with it, and
+AXI4-Stream keeps an offered beat offered until it is taken. The loader
+therefore marks the beat offered at the fourth ``core_clk`` rising edge after
+``core_rst_n`` rises (the fifth if the synchronizer's first stage resolves
+late) as held from the abandoned job. The next job's search takes that beat
+and discards it whatever its ``link_tuser``. A beat that the source first
+offers after the fifth rising edge is taken as new, so the new job's beat 0
+may be offered from that edge on. Later beats of the abandoned job are
+discarded by the search as well, provided that none of them carries
+``link_tuser``.
+
 Inverse stream
 --------------
 

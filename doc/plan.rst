@@ -420,7 +420,8 @@ Fixed latencies
 Both latencies count clock edges between two register loads, and ``u_ctrl``
 measures them in hardware on every transfer. Each monitor keeps the worst
 value since the last accepted start, and the registers of the interface
-document read them.
+document read them. The worst value is updated only in the cycle in which a
+measurement stops, so a status copy never carries a count still running.
 
 Link read, at most 6 cycles, planned 4. Edge 0 loads the per-macro address
 registers of the bank with a read, edge 1 is the macro's own clock edge, edge
@@ -459,7 +460,8 @@ slot n & 7 or n & 1 when that slot's flag says it is ready. The job ends when
 the stream has sent the last beat of the last site: busy clears and done sets.
 
 - After a start the loader discards beats until one with ``link_tuser``
-  set, and takes that beat as beat 0 of site 0. Once the job's last site is
+  set, and takes that beat as beat 0 of site 0. A beat held across a core
+  reset is discarded whatever its ``link_tuser``. Once the job's last site is
   loaded ``link_tready`` stays low.
 - A beat whose ``link_tlast`` does not equal (beat index = 251), or a beat
   with ``link_tuser`` set after the first, sets the framing error. The beat is
@@ -511,7 +513,9 @@ What each reset does alone:
   values. STATUS shows the core in reset. START gets the ERROR response while
   the core or the core half of the start crossing is in reset. After release
   software must start a new job, and the source must restart from site 0 with
-  ``link_tuser``, since the loader discards everything up to that beat.
+  ``link_tuser``, since the loader discards everything up to that beat. The
+  beat that the source still offers when the reset ends belongs to the
+  abandoned job and is discarded too (interface, section Link stream).
 - ``fabric_rst_n``: the fabric registers return to their reset values and the
   crossings' request and acknowledge flops clear on both sides. A running job
   continues on the core's configuration copy and finishes normally. The

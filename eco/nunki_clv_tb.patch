@@ -1,14 +1,14 @@
 --- a/tb/nunki_clv_tb.sv
 +++ b/tb/nunki_clv_tb.sv
-@@ -1039,6 +1039,7 @@
-       finish_job(1, 32'd0, $sformatf("core_reset, job after late reset %0d", late));
-       check_monitors(1'b0, $sformatf("core_reset, job after late reset %0d", late));
+@@ -1159,6 +1159,7 @@
      end
+ 
+     held_beat_across_reset();
 +    core_reset_frame("core_reset, FRAME");
    endtask
  
-   task automatic run_fabric_reset();
-@@ -1084,6 +1085,14 @@
+   // the core reset of the held beat falls 174 ps (7.83% of the fabric period) after START has been answered, before
+@@ -1304,6 +1305,14 @@
      reg_expect(REG_ERROR, ERROR_CONFIG, "fabric_reset: START after release");
      reg_write(REG_ERROR, ERROR_CONFIG, "clear");
  
@@ -23,7 +23,7 @@
      load_case("s1");
      run_job(1, case_extents, "fabric_reset, job after the resets");
    endtask
-@@ -1430,8 +1439,298 @@
+@@ -1650,8 +1659,298 @@
      finish_job(sites, 32'd0, label);
    endtask
  
@@ -323,7 +323,7 @@
    task automatic run_framing();
      logic [31:0] status;
      int unsigned early_last;
-@@ -1454,9 +1753,9 @@
+@@ -1674,9 +1973,9 @@
        wait_status(STATUS_BUSY | STATUS_PENDING, STATUS_BUSY, 50, "framing: job running", status);
        reg_expect(REG_ERROR, 32'd0, $sformatf("framing: FRAME after the start of job %0d", job));
        finish_job(1, job < 3 ? ERROR_FRAME : 32'd0, $sformatf("framing, job %0d", job));
@@ -335,7 +335,7 @@
    endtask
  
    task automatic run_edge();
-@@ -1506,7 +1805,7 @@
+@@ -1726,7 +2025,7 @@
        "both_reset": watchdog_ns = 80000.0;
        "cdc_reset": watchdog_ns = 800000.0;
        "backpressure": watchdog_ns = 1000000.0;

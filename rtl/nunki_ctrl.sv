@@ -166,7 +166,9 @@ module nunki_ctrl (
 
   // link-read monitors: a bank's monitor starts at its read's address load
   // when idle and stops at that read's operand load; reads of either bank
-  // return in order, so the loads of older reads are skipped
+  // return in order, so the loads of older reads are skipped. The worst
+  // value is updated only when a measurement stops, so that a status copy
+  // never carries a count still running
   logic [3:0] reads_in_flight;
   logic [1:0] link_running;
   logic [3:0] link_skip [2];
@@ -192,12 +194,12 @@ module nunki_ctrl (
           if (link_count[bank] != 8'hFF) begin
             link_count[bank] <= link_count[bank] + 8'd1;
           end
-          if (link_count[bank] > link_worst[bank]) begin
-            link_worst[bank] <= link_count[bank];
-          end
           if (mon_operand_load) begin
             if (link_skip[bank] == 4'd0) begin
               link_running[bank] <= 1'b0;
+              if (link_count[bank] > link_worst[bank]) begin
+                link_worst[bank] <= link_count[bank];
+              end
             end else begin
               link_skip[bank] <= link_skip[bank] - 4'd1;
             end
@@ -239,12 +241,12 @@ module nunki_ctrl (
           if (pivot_count[row] != 8'hFF) begin
             pivot_count[row] <= pivot_count[row] + 8'd1;
           end
-          if (pivot_count[row] > row_worst[row]) begin
-            row_worst[row] <= pivot_count[row];
-          end
           if (mon_pivot_done) begin
             if (pivot_skip[row] == 4'd0) begin
               pivot_running[row] <= 1'b0;
+              if (pivot_count[row] > row_worst[row]) begin
+                row_worst[row] <= pivot_count[row];
+              end
             end else begin
               pivot_skip[row] <= pivot_skip[row] - 4'd1;
             end

@@ -33,6 +33,8 @@ module nunki_loader (
   logic [127:0] station_data;
   logic         station_last;
   logic         station_user;
+  logic         station_held;
+  logic         held;
   logic [7:0]   beat;
   logic [31:0]  sites_left;
   logic [127:0] queue [DEPTH];
@@ -53,9 +55,9 @@ module nunki_loader (
   logic push;
 
   assign accept = link_tvalid & link_tready;
-  assign counts = station_valid & (!searching | station_user);
+  assign counts = station_valid & !station_held & (!searching | station_user);
   assign push = counts;
-  assign counting_after = !searching | (station_valid & station_user);
+  assign counting_after = !searching | (station_valid & !station_held & station_user);
 
   // tready is registered, so the beat that ends the job is found one edge
   // ahead from the count at the station
@@ -82,6 +84,18 @@ module nunki_loader (
     .gated_clk   (gated_clk)
   );
 
+  // the link source is not reset with the core, and AXI4-Stream keeps an
+  // offered beat offered until it is taken, so a beat offered when the core
+  // reset ends belongs to the abandoned job: it is marked held until taken,
+  // and the search discards it whatever its link_tuser
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b1;
+    end else if (!link_tvalid | link_tready) begin
+      held <= 1'b0;
+    end
+  end
+
   // input register station
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -95,6 +109,7 @@ module nunki_loader (
     station_data <= link_tdata;
     station_last <= link_tlast;
     station_user <= link_tuser;
+    station_held <= held;
   end
 
   // ready, with room for every beat that may be in flight
@@ -133,7 +148,7 @@ module nunki_loader (
         closed <= 1'b1;
       end
 
-      if (station_valid & station_user) begin
+      if (station_valid & !station_held & station_user) begin
         searching <= 1'b0;
       end
 

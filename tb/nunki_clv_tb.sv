@@ -171,6 +171,7 @@ module nunki_clv_tb;
 
   nunki_link_source source (
     .clk(core_clk),
+    .core_rst_n(core_rst_n),
     .link_tdata(link_tdata),
     .link_tvalid(link_tvalid),
     .link_tlast(link_tlast),
@@ -540,13 +541,12 @@ module nunki_clv_tb;
     source.keep(stale);
   endtask
 
-  // the beat on offer cannot be withdrawn: if it is the job's first, the rest of the job follows it
+  // the source restarts the whole job behind the beat that it still offers, which the next job's search discards
+  // even when it is the job's first
   task automatic requeue_after_core_reset();
+    source.restart();
     queue_expect(0, 1);
-    if (source.link_tvalid && source.offered[129])
-      queue_links(0, 1, 1);
-    else
-      queue_links(0, 1, 0);
+    queue_links(0, 1, 0);
   endtask
 
   // a write sampled at the first rising fabric edge after a reset pin, low for the minimum length, rises
@@ -571,18 +571,30 @@ module nunki_clv_tb;
       fail($sformatf("%s: sampled at %.3f ns, not at %.3f ns", label, address_time, edge_time));
   endtask
 
-  // START until the core half of the start crossing has left reset
-  task automatic start_until_taken(input string label);
+  // START until the core half of the start crossing has left reset; answered is the end of the taken one's data
+  // phase, and refused the count of ERROR responses before it
+  task automatic start_until_answered(input string label, output realtime answered, output int refused);
+    int unsigned tag;
     logic [31:0] read_data;
     logic error;
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      ahb_do(1'b1, REG_START, 32'd1, 3'd2, CHECK_NONE, 32'd0, 32'd0, label, read_data, error);
+    realtime address_time;
+    for (refused = 0; refused < 40; refused++) begin
+      @(negedge fabric_clk);
+      ahb.post(1'b1, REG_START, 32'd1, 3'd2, CHECK_NONE, 32'd0, 32'd0, label, tag);
+      ahb.collect(tag, read_data, error, address_time);
       if (!error) begin
         job_opened();
+        answered = address_time + FABRIC_PERIOD;
         return;
       end
     end
     fail($sformatf("%s: START still refused after 40 attempts", label));
+  endtask
+
+  task automatic start_until_taken(input string label);
+    realtime answered;
+    int refused;
+    start_until_answered(label, answered, refused);
   endtask
 
   // minimum-length reset falling 0.6 ns (27% of the fabric period) after a rising fabric edge P and rising as long
@@ -869,6 +881,111 @@ module nunki_clv_tb;
     reg_expect(REG_ERROR, 32'd0, "ERROR.BUSY cleared");
     wait_core(300);
     reg_expect(REG_STATUS, STATUS_DONE, "after the job");
+
+    monitors_in_every_cycle();
+  endtask
+
+  // reads of one register, one address phase in every fabric cycle, from now until the job's last inverse beat has
+  // been taken and a few cycles more
+  localparam int READS_IN_FLIGHT = 8;
+  logic [31:0] cycle_reads [$];
+
+  task automatic read_in_every_cycle(input logic [11:0] address, input string label);
+    int unsigned tags [$];
+    int unsigned tag;
+    int unsigned extra;
+    logic [31:0] data;
+    logic error;
+    realtime address_time;
+    realtime previous;
+
+    cycle_reads.delete();
+    extra = READS_IN_FLIGHT;
+    @(negedge fabric_clk);
+    for (int index = 0; index < READS_IN_FLIGHT; index++) begin
+      ahb.post(1'b0, address, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tag);
+      tags.push_back(tag);
+    end
+    while (tags.size() > 0) begin
+      ahb.collect(tags.pop_front(), data, error, address_time);
+      if (cycle_reads.size() > 0 && (address_time - previous < FABRIC_PERIOD - 0.01 ||
+                                     address_time - previous > FABRIC_PERIOD + 0.01))
+        fail($sformatf("%s: read %0d not in the cycle after the one before it", label, cycle_reads.size()));
+      previous = address_time;
+      cycle_reads.push_back(data);
+      if (sink.outstanding() > 0 || extra > 0) begin
+        if (sink.outstanding() == 0)
+          extra = extra - 1;
+        ahb.post(1'b0, address, 32'd0, 3'd2, CHECK_OKAY, 32'd0, 32'd0, label, tag);
+        tags.push_back(tag);
+      end
+    end
+  endtask
+
+  // Each monitor register read in every fabric cycle through a one-site job, one job for each register. A monitor
+  // takes a new worst value only when a measurement stops, so a read gives 0 until the first measurement of its bank
+  // or row has stopped and the value after the job from then on. A status copy taken while a count still runs shows
+  // as any other value, and lasts one copy period, so only reads in every cycle are sure to meet it.
+  task automatic monitors_in_every_cycle();
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] final_value;
+    logic [31:0] status;
+    string name;
+    string label;
+    string runs;
+    string running;
+    int unsigned count;
+    int unsigned zeros;
+
+    check_config_register();
+    load_case("s1");
+    running = "";
+    for (int index = 0; index < 8; index++) begin
+      address = REG_LINK_READ0 + 12'(4 * index);
+      name = index < 2 ? $sformatf("LINK_READ%0d", index) : $sformatf("PIVOT%0d", index - 2);
+      expected = index == 0 ? link_planned : index == 1 ? 0 : index == 7 ? PIVOT_LAST_ROW : pivot_planned;
+      queue_links(0, 1, 0);
+      queue_expect(0, 1);
+      configure(line_extents(1));
+      start_job();
+      label = {"regs, ", name, " in every cycle"};
+      wait_status(STATUS_BUSY | STATUS_PENDING | STATUS_DONE, STATUS_BUSY, 50, label, status);
+      read_in_every_cycle(address, label);
+      finish_job(1, 32'd0, label);
+      reg_read(address, final_value);
+      if (final_value != expected)
+        fail($sformatf("regs: %s reads %0d after the job, expected %0d", name, final_value, expected));
+      if (cycle_reads[cycle_reads.size() - 1] != final_value)
+        fail($sformatf("regs: %s reads %0d at the end of the job's reads, %0d after it", name,
+                       cycle_reads[cycle_reads.size() - 1], final_value));
+      if (cycle_reads[0] != 0)
+        fail($sformatf("regs: %s reads %0d in the first read of the job, before any measurement could stop", name,
+                       cycle_reads[0]));
+
+      // runs of equal values; zeros, then the final value
+      runs = "";
+      count = 0;
+      zeros = 0;
+      for (int read = 0; read < cycle_reads.size(); read++) begin
+        count = count + 1;
+        if (read == cycle_reads.size() - 1 || cycle_reads[read + 1] != cycle_reads[read]) begin
+          runs = {runs, runs == "" ? "" : ", ", $sformatf("%0d (%0d)", cycle_reads[read], count)};
+          count = 0;
+        end
+        if (cycle_reads[read] == 0 && zeros == read)
+          zeros = zeros + 1;
+      end
+      $display("regs: %s in %0d consecutive fabric cycles of a one-site job reads %s", name, cycle_reads.size(), runs);
+      foreach (cycle_reads[read])
+        if (cycle_reads[read] != (read < zeros ? 0 : final_value)) begin
+          running = {running, running == "" ? "" : ", ",
+                     $sformatf("%s %0d at read %0d", name, cycle_reads[read], read)};
+          break;
+        end
+    end
+    if (running != "")
+      fail($sformatf("regs: monitor reads during a job neither 0 nor the value after it: %s", running));
   endtask
 
   // five sites of a job of 4,100 sites, then a core reset. The fetch count passes 4,099 after the first site, and a
@@ -1039,6 +1156,108 @@ module nunki_clv_tb;
       finish_job(1, 32'd0, $sformatf("core_reset, job after late reset %0d", late));
       check_monitors(1'b0, $sformatf("core_reset, job after late reset %0d", late));
     end
+
+    held_beat_across_reset();
+  endtask
+
+  // the core reset of the held beat falls 174 ps (7.83% of the fabric period) after START has been answered, before
+  // the start has crossed and opened the port
+  localparam real HELD_RESET_PHASE = 0.0783;
+
+  // Beat 0 of job A, with link_tuser, waits at the port when a core reset falls right after A's START has been
+  // answered, and the source keeps it offered through the reset. Told to restart, the source queues job N, another
+  // case with another COEFF and DIAG, behind it. The next job's search must discard the held beat whatever its
+  // link_tuser, so that N computes on its own beats without FRAME. Then a reset with no beat on offer, after which
+  // the restarted source offers the next job's beat 0 at the fifth core edge after the release, which must be taken
+  // as the job's first.
+  task automatic held_beat_across_reset();
+    int unsigned tag;
+    int unsigned accepted;
+    int unsigned edges;
+    int refused;
+    int unsigned tags [0:1];
+    logic [31:0] read_data;
+    logic error;
+    realtime address_time;
+    realtime answered;
+    realtime rise;
+
+    load_case("w12");
+    queue_links(0, 1, 0);
+    configure(line_extents(1));
+    while (!(link_tvalid === 1'b1 && link_tuser === 1'b1 && link_tready === 1'b0))
+      @(posedge core_clk);
+    accepted = source.accepted;
+    @(negedge fabric_clk);
+    ahb.post(1'b1, REG_START, 32'd1, 3'd2, CHECK_OKAY, 32'd0, 32'd0, "core_reset, START of job A", tag);
+    ahb.collect(tag, read_data, error, address_time);
+    job_opened();
+    answered = address_time + FABRIC_PERIOD;
+    if (answered + HELD_RESET_PHASE * FABRIC_PERIOD < $realtime)
+      fail("core_reset: bench too late for the reset after the START of job A");
+    #(answered + HELD_RESET_PHASE * FABRIC_PERIOD - $realtime);
+    core_reset_pin_low();
+    rise = $realtime + RESET_LENGTH;
+    fork
+      begin
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+      end
+      begin
+        // job N, COEFF and DIAG written during the reset, START refused at the first fabric edge after it
+        abandon_job(0);
+        source.restart();
+        load_case("s1");
+        queue_links(0, 1, 0);
+        queue_expect(0, 1);
+        @(negedge fabric_clk);
+        ahb.post(1'b1, REG_COEFF, case_coeff, 3'd2, CHECK_OKAY, 32'd0, 32'd0, "core_reset, job N", tags[0]);
+        ahb.post(1'b1, REG_DIAG, case_diag, 3'd2, CHECK_OKAY, 32'd0, 32'd0, "core_reset, job N", tags[1]);
+        for (int index = 0; index < 2; index++)
+          ahb.collect(tags[index], read_data, error, address_time);
+        access_after_rise(REG_START, CHECK_ERROR, "core_reset: START in the first fabric cycle after the held beat");
+      end
+    join
+    if (source.accepted != accepted)
+      fail($sformatf("core_reset: %0d link beats taken between the START of job A and its reset, so no beat was held",
+                     source.accepted - accepted));
+    if (!(link_tvalid === 1'b1 && link_tuser === 1'b1))
+      fail("core_reset: beat 0 of job A no longer offered after the reset");
+    start_until_answered("core_reset, job N behind the held beat", answered, refused);
+    $display("core_reset: beat 0 of job A held, reset %.3f ns after its START; START of job N taken %.1f ns after release, %0d ERROR before",
+             HELD_RESET_PHASE * FABRIC_PERIOD, answered - rise, refused + 1);
+    finish_job(1, 32'd0, "core_reset, job N behind the held beat");
+    check_monitors(1'b0, "core_reset, job N behind the held beat");
+
+    // nothing on offer through the reset: the next job's beat 0, first offered at the fifth edge after the release,
+    // is new
+    load_case("s5");
+    configure(line_extents(1));
+    if (link_tvalid !== 1'b0)
+      fail("core_reset: a link beat still offered after job N");
+    fork
+      core_reset_pulse(0.27);
+      begin
+        @(negedge core_rst_n);
+        abandon_job(0);
+        source.restart();
+        queue_links(0, 1, 0);
+        queue_expect(0, 1);
+      end
+      begin
+        @(posedge core_rst_n);
+        edges = 0;
+        while (link_tvalid !== 1'b1) begin
+          @(posedge core_clk);
+          edges = edges + 1;
+          @(negedge core_clk);
+        end
+      end
+    join
+    if (edges != 5)
+      fail($sformatf("core_reset: beat 0 first offered at edge %0d after the release, not at the fifth", edges));
+    start_until_taken("core_reset, beat 0 offered at the fifth edge after the reset");
+    finish_job(1, 32'd0, "core_reset, beat 0 offered at the fifth edge after the reset");
   endtask
 
   task automatic run_fabric_reset();
@@ -1500,7 +1719,7 @@ module nunki_clv_tb;
       "workload": watchdog_ns = 120000.0;
       "stalls": watchdog_ns = 150000.0;
       "short": watchdog_ns = 150000.0;
-      "regs": watchdog_ns = 40000.0;
+      "regs": watchdog_ns = 120000.0;
       "core_reset": watchdog_ns = 400000.0;
       "fabric_reset": watchdog_ns = 80000.0;
       "both_reset": watchdog_ns = 80000.0;

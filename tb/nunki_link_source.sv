@@ -2,6 +2,7 @@
 
 module nunki_link_source (
   input  logic         clk,
+  input  logic         core_rst_n,
   output logic [127:0] link_tdata,
   output logic         link_tvalid,
   output logic         link_tlast,
@@ -21,6 +22,12 @@ module nunki_link_source (
   int unsigned job_ends;
   logic [31:0] random_state;
 
+  // a source told to restart after a core reset offers its first new beat at the fifth core_clk edge after
+  // core_rst_n rises, since the design takes a beat offered before then for one held from the abandoned job
+  localparam int unsigned RESTART_EDGE = 5;
+  int unsigned release_edges;
+  logic restarting;
+
   initial begin
     link_tdata = '0;
     link_tvalid = 1'b0;
@@ -33,6 +40,8 @@ module nunki_link_source (
     accepted = 0;
     job_ends = 0;
     random_state = 32'h2545F491;
+    release_edges = 0;
+    restarting = 1'b0;
   end
 
   function automatic logic [31:0] next_random();
@@ -58,6 +67,12 @@ module nunki_link_source (
       void'(queue.pop_back());
   endtask
 
+  // drop the queued beats and hold back new ones until the fifth edge after the core reset; the offered beat stays
+  task automatic restart();
+    queue.delete();
+    restarting = 1'b1;
+  endtask
+
   function automatic int unsigned pending();
     return queue.size() + (link_tvalid ? 1 : 0);
   endfunction
@@ -65,6 +80,13 @@ module nunki_link_source (
   // a beat once offered stays until it is taken, because AXI4-Stream lets only the source's own reset withdraw it
   always @(posedge clk) begin
     logic free;
+    if (core_rst_n !== 1'b1)
+      release_edges = 0;
+    else if (release_edges < RESTART_EDGE)
+      release_edges = release_edges + 1;
+    if (release_edges == RESTART_EDGE)
+      restarting = 1'b0;
+
     free = 1'b1;
     if (link_tvalid) begin
       if (link_tready === 1'b1) begin
@@ -79,6 +101,8 @@ module nunki_link_source (
     if (free) begin
       if (gap_left > 0) begin
         gap_left = gap_left - 1;
+        link_tvalid <= 1'b0;
+      end else if (restarting) begin
         link_tvalid <= 1'b0;
       end else if (queue.size() > 0 && (next_random() % 100) >= gap_percent) begin
         offered = queue.pop_front();

@@ -460,6 +460,30 @@ module io_tb;
     end
   end
 
+  // a worst value changes only when a measurement stops, so in every cycle
+  // it reads 0 or the job's figure, never a count still running
+  logic monitor_reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && !monitor_reported) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (!(link_read_worst[8 * bank +: 8] inside {8'd0, 8'd4})) begin
+          fail($sformatf("link-read monitor %0d reads %0d", bank, link_read_worst[8 * bank +: 8]));
+          monitor_reported = 1'b1;
+        end
+      end
+      for (int row = 0; row < 6; row++) begin
+        if (!(pivot_worst[8 * row +: 8] inside {8'd0, 8'(pivot_delay[row])})) begin
+          fail($sformatf("pivot monitor %0d reads %0d", row, pivot_worst[8 * row +: 8]));
+          monitor_reported = 1'b1;
+        end
+      end
+    end
+  end
+
+  // beats of an abandoned job taken ahead of the next job and discarded
+  int held_beats = 0;
+
   // one job
   task automatic run_job(input int job_number, input logic [31:0] extents, input int junk,
                          input int bad_last_site, input int bad_last_beat,
@@ -512,9 +536,11 @@ module io_tb;
     if (sites_done != 32'(sites) || stream_site != sites) begin
       fail($sformatf("sites done %0d, streamed %0d, expected %0d", sites_done, stream_site, sites));
     end
-    if (beats_accepted - accepted_before != junk + 252 * sites) begin
-      fail($sformatf("accepted %0d beats, expected %0d", beats_accepted - accepted_before, junk + 252 * sites));
+    if (beats_accepted - accepted_before != held_beats + junk + 252 * sites) begin
+      fail($sformatf("accepted %0d beats, expected %0d", beats_accepted - accepted_before,
+                     held_beats + junk + 252 * sites));
     end
+    held_beats = 0;
     if (frame_error !== expect_frame_error) begin
       fail($sformatf("frame error %b, expected %b", frame_error, expect_frame_error));
     end
@@ -555,6 +581,26 @@ module io_tb;
     source_gap_percent = 50;
     sink_ready_percent = 10;
     run_job(3, {8'd1, 8'd1, 8'd1, 8'd1}, 300, -1, -1, -1, -1, 1'b0);
+
+    // beat 0 of another job held across a reset, then a job behind it
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    begin
+      beat_t beat;
+      beat.data = {link_word(9, 0, 1), link_word(9, 0, 0)};
+      beat.last = 1'b0;
+      beat.user = 1'b1;
+      source_queue.push_back(beat);
+    end
+    while (!link_tvalid) begin
+      tick();
+    end
+    rst = 1'b1;
+    repeat (3) tick();
+    rst = 1'b0;
+    repeat (2) tick();
+    held_beats = 1;
+    run_job(4, {8'd1, 8'd1, 8'd1, 8'd1}, 0, -1, -1, -1, -1, 1'b0);
 
     if (read_conflicts == 0) begin
       fail("no read and write met in a bank");

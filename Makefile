@@ -478,6 +478,8 @@ OWN_TESTS := test-clock-report test-check-utilization test-slvt-share test-check
 # a drop-in speed grade: the derivative's outline and pins, and its final netlist against the patched RTL
 ifdef DROPIN_BASE
 OWN_CHECKS += check-dropin equivalence scan-sim reset-sim
+else
+OWN_CHECKS += scan-sim-final reset-sim-final
 endif
 else
 # the floorplan, pins and placement are the base level's, which [frozen] holds unchanged; the
@@ -489,6 +491,12 @@ $(SPARES_USED): $(FINAL_DEF)
 endif
 
 own-checks: $(OWN_CHECKS)
+
+# CI runs the scan shift and reset simulations of the base levels on the placed netlist; sign-off runs them
+# again on the final netlist, in a folder of its own
+.PHONY: scan-sim-final reset-sim-final
+scan-sim-final reset-sim-final: %-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory VERIFY_FINAL=1 VERIFY=$(BUILD)/verify/final $*
 
 # the level's periods must be read, and the reader must fail on a design description whose core clock disagrees
 # with the limits and on limits without a shift clock

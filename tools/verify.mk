@@ -3,7 +3,7 @@
 
 VERIFY := $(BUILD)/verify
 VERIFY_THREADS := 4
-VERIFY_NETLIST ?= $(VERIFY)/netlist/placed.v
+VERIFY_NETLIST ?= $(VERIFY)/netlist/$(if $(VERIFY_FINAL),final,placed).v
 VERIFY_PLACE_LOG ?= $(BUILD)/place/place.log
 VERIFY_SCAN_REPORT ?= $(BUILD)/scan/scan.rpt
 VERIFY_STAGES ?= $(BUILD)/synth/stages

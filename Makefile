@@ -286,11 +286,11 @@ ifndef ECO_BASE
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	SHIFT_SDC_FILE=$(SHIFT_SDC) $(call run_layout,flow/final.tcl,$(BUILD)/final/final.log)
 else
-# The FRAME change in metal alone, on the derivative's final DEF of release 1.2, which the base
-# level's unchanged scripts rebuild and whose digest the change checks before it starts. The RTL
+# The FRAME change in metal alone, on the derivative's final DEF, which the base level's scripts
+# rebuild and whose digest the change checks before it starts. The RTL
 # and the testbench of this level are patched copies.
 ECO_BASE_DEF := $(ECO_BASE)/final/$(TOP).def
-ECO_DIGEST := runs/nunki_clv_m4_release_1.2.sha256
+ECO_DIGEST := runs/nunki_clv_m4_base.sha256
 FRAME := $(BUILD)/frame
 
 eco-patches: $(RTL)
@@ -319,9 +319,9 @@ $(ECO_BASE_DEF): FORCE
 $(BUILD)/base/$(TOP).def: $(ECO_BASE_DEF) $(ECO_DIGEST)
 	@mkdir -p $(dir $@)
 	@[ "$$(sha256sum < $(ECO_BASE_DEF) | cut -c1-64)" = "$$(cut -c1-64 $(ECO_DIGEST))" ] || \
-	  { echo "FAIL $(ECO_BASE_DEF) is not the final DEF of release 1.2 ($(ECO_DIGEST))"; exit 1; }
+	  { echo "FAIL $(ECO_BASE_DEF) is not the derivative's frozen final DEF ($(ECO_DIGEST))"; exit 1; }
 	cp $(ECO_BASE_DEF) $@
-	@echo "$(ECO_BASE_DEF) is release 1.2's final DEF ($(ECO_DIGEST))"
+	@echo "$(ECO_BASE_DEF) is the derivative's frozen final DEF ($(ECO_DIGEST))"
 
 FRAME_INPUTS := $(BUILD)/base/$(TOP).def flow/frame_eco.tcl flow/frame_route.tcl flow/frame_final.tcl \
   flow/frame_timing.tcl scripts/frame_wires.py $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)

@@ -730,10 +730,10 @@ The metal-only change of nunki_clv_m4_eco
 
 Level ``nunki_clv_m4_eco`` is ``nunki_clv_m4`` after one change in metal
 alone: ERROR.FRAME becomes a write-1-to-clear flag (doc/interface.rst gives
-its behaviour). The change starts from release 1.2's final DEF of
-``nunki_clv_m4``. Make rebuilds that DEF from the derivative's unchanged
-scripts, and the change stops unless its SHA-256 digest equals the one
-committed in runs/ (``nunki_clv_m4_release_1.2.sha256``). The RTL and the
+its behaviour). The change starts from the final DEF of ``nunki_clv_m4``.
+Make rebuilds that DEF from the derivative's scripts, and the change stops
+unless its SHA-256 digest equals the one committed in runs/
+(``nunki_clv_m4_base.sha256``). The RTL and the
 testbench of the level are copies under build/nunki_clv_m4_eco with the patches
 of eco/ applied, so rtl/ and tb/ stay as the base levels use them.
 
@@ -787,12 +787,14 @@ functions over the registers that feed it: the frame bit, START pending low,
 the ERROR write strobe, write data bit 0 behind its port buffers and the
 synchronized fabric reset. The accepted start is the select of the
 configuration holding register's load multiplexers, checked against its
-function at the point of a start and with each of its 44 inputs flipped. Of
+function at the point of a start and with each of its 44 inputs flipped.
+Where synthesis gives the multiplexers the select in both polarities, the
+net that passes that check is taken. Of
 several nets with the same function, the one nearest to the spare group is
 taken, but never one driven inside a synchronizer. Of the two spare groups
 whose flops are on ``fabric_clk``, the one with the least new wire is used.
 
-The wiring keeps the masks from V5 up as release 1.2 drew them.
+The wiring keeps the derivative's masks from V5 up.
 
 - Every net that the change does not connect is held: in a scratch session
   read from the DEF its shapes become special wiring, which the router sees

@@ -270,10 +270,6 @@ foreach name [lindex $select_roots 0] {
     lappend accept_root $name
   }
 }
-if {[llength $accept_root] != 1} {
-  error "the holding register's multiplexers share [llength $accept_root] select nets: $accept_root"
-}
-set accept_root [$block findNet $accept_root]
 
 # the select must be an accepted start: a write of 1 to START with every extent byte nonzero and
 # neither busy nor pending, tried at that point and with each input flipped alone
@@ -291,17 +287,6 @@ proc fanin_leaves {net} {
   return [lsort -unique $leaves]
 }
 
-set accept_leaves [dict create]
-foreach net [fanin_leaves $accept_root] {
-  set output [driver $net]
-  if {$output eq ""} {
-    set name [[lindex [$net getBTerms] 0] getName]
-  } else {
-    set name [plain [[$output getInst] getName]]
-    set name [string range $name 0 [expr {[string first "\$" $name] - 1}]]
-  }
-  dict set accept_leaves $name $net
-}
 proc accept_expected {values} {
   set index [expr {[dict get $values u_regs.data_index\[0\]] + 2 * [dict get $values u_regs.data_index\[1\]] \
     + 4 * [dict get $values u_regs.data_index\[2\]] + 8 * [dict get $values u_regs.data_index\[3\]]}]
@@ -318,43 +303,75 @@ proc accept_expected {values} {
   return [expr {[dict get $values u_regs.data_valid] & [dict get $values u_regs.data_write] & ($index == 1) \
     & [dict get $values ahb_hwdata\[0\]] & $extents_ok & ![dict get $values u_cdc.status_fabric\[0\]] & !$pending}]
 }
-set accept_point [dict create]
-dict for {name net} $accept_leaves {
-  dict set accept_point $name 0
-}
-foreach name {u_regs.data_valid u_regs.data_write u_regs.data_index[0] ahb_hwdata[0] u_regs.extents[0] u_regs.extents[8] \
-    u_regs.extents[16] u_regs.extents[24]} {
-  if {![dict exists $accept_point $name]} {
-    error "the accepted start does not depend on $name"
+
+# synthesis may give the select in both polarities, a net and its inverted copy, so each shared
+# select is tried and the one with the accepted start's function is kept
+proc accepted_start_failure {root} {
+  set accept_leaves [dict create]
+  foreach net [fanin_leaves $root] {
+    set output [driver $net]
+    if {$output eq ""} {
+      set name [[lindex [$net getBTerms] 0] getName]
+    } else {
+      set name [plain [[$output getInst] getName]]
+      set name [string range $name 0 [expr {[string first "\$" $name] - 1}]]
+    }
+    dict set accept_leaves $name $net
   }
-  dict set accept_point $name 1
-}
-set accept_inputs [list u_regs.data_valid u_regs.data_write ahb_hwdata\[0\] u_cdc.status_fabric\[0\] \
-  u_cdc.start_req u_cdc.u_start_ack_sync/q u_cdc.start_wait\[0\] u_cdc.start_wait\[1\]]
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend accept_inputs u_regs.data_index\[$bit\]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend accept_inputs u_regs.extents\[$bit\]
-}
-if {[lsort [dict keys $accept_point]] ne [lsort $accept_inputs]} {
-  error "the accepted start depends on [lsort [dict keys $accept_point]]"
-}
-set trials [list $accept_point]
-dict for {name value} $accept_point {
-  lappend trials [dict replace $accept_point $name [expr {!$value}]]
-}
-foreach trial $trials {
-  set leaves [dict create]
-  dict for {name value} $trial {
-    # a register's leaf is its inverted output, a port's the port itself
-    set net [dict get $accept_leaves $name]
-    dict set leaves [$net getName] [expr {[llength [$net getBTerms]] ? $value : !$value}]
+  set accept_point [dict create]
+  dict for {name net} $accept_leaves {
+    dict set accept_point $name 0
   }
-  if {[net_value $accept_root $leaves] != [accept_expected $trial]} {
-    error "[$accept_root getName] is not the accepted start"
+  foreach name {u_regs.data_valid u_regs.data_write u_regs.data_index[0] ahb_hwdata[0] u_regs.extents[0] u_regs.extents[8] \
+      u_regs.extents[16] u_regs.extents[24]} {
+    if {![dict exists $accept_point $name]} {
+      return "the accepted start does not depend on $name"
+    }
+    dict set accept_point $name 1
+  }
+  set accept_inputs [list u_regs.data_valid u_regs.data_write ahb_hwdata\[0\] u_cdc.status_fabric\[0\] \
+    u_cdc.start_req u_cdc.u_start_ack_sync/q u_cdc.start_wait\[0\] u_cdc.start_wait\[1\]]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend accept_inputs u_regs.data_index\[$bit\]
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend accept_inputs u_regs.extents\[$bit\]
+  }
+  if {[lsort [dict keys $accept_point]] ne [lsort $accept_inputs]} {
+    return "it depends on [lsort [dict keys $accept_point]]"
+  }
+  set trials [list $accept_point]
+  dict for {name value} $accept_point {
+    lappend trials [dict replace $accept_point $name [expr {!$value}]]
+  }
+  foreach trial $trials {
+    set leaves [dict create]
+    dict for {name value} $trial {
+      # a register's leaf is its inverted output, a port's the port itself
+      set net [dict get $accept_leaves $name]
+      dict set leaves [$net getName] [expr {[llength [$net getBTerms]] ? $value : !$value}]
+    }
+    if {[net_value $root $leaves] != [accept_expected $trial]} {
+      return "it is not the accepted start"
+    }
+  }
+  return ""
+}
+
+set shared_selects $accept_root
+set accept_root {}
+foreach name $shared_selects {
+  set failure [accepted_start_failure [$block findNet $name]]
+  if {$failure eq ""} {
+    lappend accept_root $name
+  } else {
+    puts "select $name: $failure"
   }
 }
+if {[llength $accept_root] != 1} {
+  error "[llength $accept_root] of the select nets that the holding register's multiplexers share carry the accepted start: $shared_selects"
+}
+set accept_root [$block findNet $accept_root]
 set accept_nets [buffer_tree $accept_root]
 
 foreach {what nets} [list "frame bit" $frame_nets "START pending low" $not_pending_nets "ERROR write strobe" $strobe_nets \

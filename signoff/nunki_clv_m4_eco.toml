@@ -6,14 +6,14 @@ synth = "build/nunki_clv_m4_eco/synth/nunki_clv.v"
 def = "build/nunki_clv_m4_eco/final/nunki_clv.def"
 gds = "build/nunki_clv_m4_eco/final/nunki_clv.gds"
 
-# the change in metal alone: release 1.2's final DEF of nunki_clv_m4, whose digest the ECO checks
+# the change in metal alone: the final DEF of nunki_clv_m4, whose digest the ECO checks
 [frozen]
 start = "build/nunki_clv_m4_eco/base/nunki_clv.def"
 # The spare cells keep their masters, places and clock pins, so no kept item changes for them, and
 # the check fails an except entry that matches no change; none is given.
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: every cell keeps its master and place, fill included, the pins, outline and clock tree stay as they are, and the masks from V5 up are those of release 1.2"
+reason = "a metal-only change: every cell keeps its master and place, fill included, the pins, outline and clock tree stay as they are, and the masks from V5 up are the derivative's"
 
 [[goal]]
 figure = "cells_added"

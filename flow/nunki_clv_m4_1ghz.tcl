@@ -14,12 +14,6 @@ set vt_fast_units {
   u_assembler.u_add.*
 }
 
-# clock tree: every SRAM buffer is fed ahead of a register leaf, and the feed's driver takes at least
-# BUFx16f, since the SRAMs of bank 0 on a BUFx6f feed came 50 ps after the mean register and over the
-# insertion limit (runs/, record 029)
-set sram_clock_register_leaves 1
-set sram_feed_buffer BUFx16f_ASAP7_75t_L
-
 # hold repair sized to need (runs/, record 034). Paths between registers and scan hops take a margin
 # from the drift of hold slack between the stage's parasitics and the extracted ones, 2 ps at the
 # fifth percentile from the placement estimate and 5 ps from global routes; the ECO stage repairs

@@ -121,8 +121,11 @@ Bench runs are those of tb/README.rst.
      - medium
      - ``link_tuser`` marks beat 0 of a job's site 0; after a start the loader
        discards beats until it arrives. The source restarts from site 0 after a
-       core reset.
-     - bench run ``core_reset`` (stale beats offered, then a restart)
+       core reset. The beat that the source still offers when the reset ends
+       is discarded whatever its ``link_tuser``, since it may be the abandoned
+       job's beat 0 (commit 8288309).
+     - bench run ``core_reset`` (stale beats offered, then a restart; a beat 0
+       held across the reset, then a job behind it)
 
 Release 1.3
 -----------

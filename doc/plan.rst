@@ -656,8 +656,8 @@ the logic places around them, and kept from every later optimization.
      - 44
      - 48
    * - cells
-     - 704, 1.0% of the 68,262 synthesized cells
-     - 768, 1.0% of the 76,558 synthesized cells
+     - 704, 1.0% of the 68,429 synthesized cells
+     - 768, 1.0% of the 76,308 synthesized cells
    * - cell area
      - 90.5 um2
      - 98.7 um2
@@ -997,8 +997,8 @@ the loader 252 beats a site, both far below one per cycle.
 
 Macros: 18 x 16.72 x 42.0 um and 3 x 16.72 x 21.6 um, 13,724 um2.
 
-Synthesis of the frozen RTL gives 68,262 cells at ``NUM_MULT`` = 2 and
-76,558 at ``NUM_MULT`` = 4, against the requirements' estimate of about 50,000,
+Synthesis of the RTL gives 68,429 cells at ``NUM_MULT`` = 2 and
+76,308 at ``NUM_MULT`` = 4, against the requirements' estimate of about 50,000,
 which is made at four multipliers. The table is the output of
 ``make unit-sizes`` and ``make unit-sizes-m4``. Logic cells that synthesis
 names without a unit count with the unit whose registers they feed. Clock
@@ -1016,67 +1016,67 @@ multipliers.
      - Estimate
      - Ratio at 4
    * - engine (``u_engine``, ``u_mularray``)
-     - 26,063
+     - 26,107
      - 6,312
-     - 34,346
+     - 34,229
      - 7,698
      - 24,000
      - 1.43
    * - factorization with its reciprocal (``u_factor``)
-     - 17,967
+     - 18,042
      - 3,748
-     - 18,030
+     - 17,987
      - 3,748
      - 9,000
      - 2.00
    * - assembler (``u_assembler``)
-     - 7,382
+     - 7,399
      - 1,652
-     - 7,363
+     - 7,274
      - 1,652
      - 6,000
-     - 1.23
+     - 1.21
    * - loader and bank addressing (``u_loader``, ``u_bank0``, ``u_bank1``, ``u_link_sel``)
-     - 11,543
-     - 3,875
-     - 11,519
-     - 3,875
+     - 11,537
+     - 3,877
+     - 11,473
+     - 3,877
      - 4,000
-     - 2.88
+     - 2.87
    * - output stream and register block (``u_outstream``, ``u_regs``)
-     - 1,773
+     - 1,790
      - 476
-     - 1,723
+     - 1,775
      - 476
      - 3,000
-     - 0.57
+     - 0.59
    * - control and crossings (``u_ctrl``, ``u_cdc``, reset synchronizers)
-     - 3,500
+     - 3,524
      - 744
-     - 3,542
+     - 3,540
      - 744
      - 4,000
      - 0.89
    * - buffer wrappers
-     - 34
+     - 30
      - 0
-     - 35
+     - 30
      - 0
      -
      -
    * - total
-     - 68,262
-     - 16,807
-     - 76,558
-     - 18,193
+     - 68,429
+     - 16,809
+     - 76,308
+     - 18,195
      - 50,000
      - 1.53
 
-Only the engine grows with ``NUM_MULT``. Two more multipliers add 3,789 cells
-to the array (about 1,680 for each multiplier, and the wider operand
-registers), and the engine's second lane adds 4,494, most of it the lane's
-sum and combine adders and its accumulator. The other units differ by at most
-4% (the output stream), from synthesis's choices on the same logic.
+Only the engine grows with ``NUM_MULT``. Two more multipliers add 3,695 cells
+to the array, with its wider operand registers, and the engine's second lane
+adds 4,427, most of it the lane's sum and combine adders and its accumulator.
+The other units differ by at most 2% (the assembler), from synthesis's choices
+on the same logic.
 
 The excess over the estimate is in registers that the estimate did not allow
 for, and each of them is a station or a store of the plan. The link read's two
@@ -1098,9 +1098,13 @@ RTL freeze and outline
 The RTL is frozen at commit d8c091e (the output stream's reset of its last
 flags). After the freeze an RTL change needs a reason from a report, a review
 or a failing test, named in its commit, and an ECO then follows the
-requirements' rules for a frozen design. The one change since is the define
-that selects ``NUM_MULT`` for the derivative (commit e14a4bb), which leaves
-``nunki_clv``'s synthesized netlist byte-identical.
+requirements' rules for a frozen design. Two changes followed. The define
+that selects ``NUM_MULT`` for the derivative (commit e14a4bb) left
+``nunki_clv``'s synthesized netlist byte-identical. The monitors' update when
+a measurement stops and the loader's discard of a beat held across a core
+reset (commit 8288309), two faults that the bench found at the ports, were
+laid out anew at every level with the outline, macros, pins and grid
+unchanged.
 
 The outline is frozen with it. Each level's die stands as a constant in its
 flow settings (``die_size``), and the floorplan script no longer derives it.

@@ -10,14 +10,12 @@ pins in the southwest corner, where both clocks, both resets and the scan
 pins also enter. The computation and the behaviour at the ports are given in
 the specification and in the interface document.
 
-Every measured figure below comes from sign-off run 014 of release 1.2, which
-gave SIGNOFF PASS on the layout that is released, unless the text names
-another run. Releases 1.2.1 and 1.3 leave the layouts of ``nunki_clv`` and
-``nunki_clv_m4`` byte for byte as release 1.2 built them, and their release
-runs 018 and 017 gave the same figures. The outline, the macros, the power grid and the supply pins are
-those of release 1.0, while the signal pins, the spare cells and the clock
-tree changed in release 1.2. Figures that rest on the SRAMs'
-typical-only timing views or on their stated power are marked as estimates.
+Every measured figure below comes from sign-off run 041, which gave SIGNOFF
+PASS on the current layout of ``nunki_clv``, unless the text names another
+run. The outline, the macros, the power grid and the supply pins are those of
+release 1.0, and the signal pins are those of release 1.2. Figures that rest
+on the SRAMs' typical-only timing views or on their stated power are marked as
+estimates.
 
 Outline and orientation
 -----------------------
@@ -31,7 +29,7 @@ Outline and orientation
    * - outline (die)
      - 274.590 x 173.880 um, lower left corner at (0, 0)
      - specification, section RTL freeze and outline, and the DEF of sign-off
-       run 014
+       run 041
    * - core area
      - 270.270 x 169.560 um, lower left corner at (2.160, 2.160)
      - as above
@@ -41,13 +39,13 @@ Outline and orientation
      - specification, section Floorplan, power grid and clock tree
    * - signal layers
      - M1 to M7, no signal net above M7
-     - routing check of sign-off run 014
+     - routing check of sign-off run 041
    * - supply layers
      - M8 and M9 mesh, supply pins on M9
-     - power grid script, DEF of sign-off run 014
+     - power grid script, DEF of sign-off run 041
    * - orientation of the views
      - R0
-     - DEF of sign-off run 014
+     - DEF of sign-off run 041
 
 The SRAM rows hold the two link banks, bank 0 along the north edge and bank 1
 along the south edge. The logic in the band between them follows the data
@@ -285,7 +283,7 @@ each output no more, or times the ports again with the top's driver and load. A
 long top-level wire therefore starts or ends at a buffer or register beside
 the pin.
 
-Timing closed with the margins below in sign-off run 014, with 5% OCV and
+Timing closed with the margins below in sign-off run 041, with 5% OCV and
 the clocks' uncertainties.
 
 .. list-table::
@@ -296,22 +294,22 @@ the clocks' uncertainties.
      - Mode and corner
      - Path
    * - setup, all paths
-     - +55.1 ps
+     - +46.6 ps
      - func, SS
      - inside the block (in the factorization unit's reciprocal)
    * - hold, all paths
-     - +9.1 ps
+     - +7.1 ps
      - func and shift, FF
-     - the loader's write address into a bank's address register, at its
+     - the bank-select station into an address register of bank 0, at its
        scan input
    * - output setup
-     - +203.3 ps
+     - +237.0 ps
      - func, SS
-     - register to ``inv_tvalid``
+     - register to ``link_tready``
    * - output hold
-     - +51.4 ps
+     - +52.5 ps
      - func and shift, FF
-     - register to ``inv_tdata[126]``
+     - register to ``inv_tdata[22]``
 
 Supplies
 --------
@@ -344,7 +342,7 @@ straps of its top layer, M9, which run north-south across the whole core.
      - 4.160 to 263.360 um
      - 2.151 to 171.729 um
 
-The geometry is that of the DEF of sign-off run 014, unchanged since release
+The geometry is that of the DEF of sign-off run 041, unchanged since release
 1.0. Each VSS strap lies
 west of a VDD strap, with a gap of one strap width between them. Below the
 M9 straps the block's grid has an M8 mesh of the same width and pitch, M7,
@@ -369,16 +367,16 @@ given below.
      - Value
      - Conditions and source
    * - static IR drop, VDD
-     - 0.91% (6.34 mV), worst at the output buffer's SRAM at (253.763,
+     - 0.91% (6.35 mV), worst at the output buffer's SRAM at (253.763,
        86.976) um, leaving 1.09% to the top
-     - estimate, sign-off run 014, ideal supply at the 13 VDD straps
+     - estimate, sign-off run 041, ideal supply at the 13 VDD straps
    * - static IR drop, VSS
-     - 0.73% (5.12 mV), worst at a clock buffer at (182.736, 89.640) um,
-       leaving 1.27% to the top
-     - estimate, sign-off run 014, ideal supply at the 13 VSS straps
+     - 0.76% (5.32 mV), worst at a clock buffer at (182.898, 83.160) um,
+       leaving 1.24% to the top
+     - estimate, sign-off run 041, ideal supply at the 13 VSS straps
    * - power, total
-     - 63.9 mW
-     - estimate, sign-off run 014, bench workload in the functional mode at
+     - 63.8 mW
+     - estimate, sign-off run 041, bench workload in the functional mode at
        TT, activity from a simulation without cell delays
    * - power, SRAMs
      - 44.9 mW
@@ -388,10 +386,10 @@ given below.
      - 10.5 mW
      - as the total
    * - power, clock tree
-     - 4.7 mW
+     - 4.5 mW
      - as the total
    * - power, combinational logic
-     - 3.9 mW
+     - 4.0 mW
      - as the total
 
 Clocks
@@ -403,7 +401,9 @@ where the accelerator's clock spine ends. The tree starts at a
 toward the band between the SRAM rows. Each unit has a clock gate
 (``ICGx4_ASAP7_75t_L``), placed at the centre of the registers that it clocks,
 with a gated branch behind it. Each SRAM clock pin has a dedicated buffer on
-the register tree and is clocked as deep as the registers. The clock routes on
+the register tree and is clocked as deep as the registers. In
+``nunki_clv_m4`` and the grade that buffer hangs ahead of the register leaf
+nearest to the SRAM, on a feed whose driver is at least ``BUFx16f``. The clock routes on
 M4 to M7. ``fabric_clk`` enters at a pin in the same corner and has a small
 tree there for the register block and the fabric half of the crossings.
 
@@ -415,58 +415,58 @@ tree there for the register block and the fabric half of the crossings.
      - TT
      - FF
    * - ``core_clk``, mean arrival at the registers (reference of the budgets)
-     - 298.7 ps
-     - 227.4 ps
-     - 187.8 ps
+     - 302.3 ps
+     - 231.1 ps
+     - 191.7 ps
    * - ``core_clk``, port registers, furthest from the mean
-     - 19.9 ps
-     - 11.3 ps
-     - 9.7 ps
+     - 13.2 ps
+     - 11.9 ps
+     - 13.4 ps
    * - ``fabric_clk``, mean arrival at the registers
-     - 79.0 ps
-     - 58.2 ps
-     - 47.0 ps
+     - 80.1 ps
+     - 59.4 ps
+     - 48.4 ps
    * - ``fabric_clk``, port registers, furthest from the mean
-     - 0.9 ps
-     - 0.8 ps
      - 1.0 ps
+     - 1.1 ps
+     - 1.2 ps
    * - both clocks, worst slew at a clock pin
      -
-     - 30.2 ps
+     - 33.2 ps
      -
 
-These figures are those of sign-off run 014 in the functional mode, from its
+These figures are those of sign-off run 041 in the functional mode, from its
 clock check, with the SRAMs aside. The earliest and latest register and the
 skew over the registers at each corner, which the notes of release 1.0 gave,
-were not extracted for this release. The sign-off's own skew figure at SS is
-31.2 ps over the registers.
+are not extracted from this run. The sign-off's own skew figure at SS is
+38.1 ps over the registers.
 
 The project's clock report reads the same routed design at SS with the
 extracted parasitics of every clock net. It also includes the SRAM clock pins,
 takes each sink's arrival as the mean of its early and late arrival, and holds
-the tree to the limits below. Its mean register arrival lies 4.5 ps below the
+the tree to the limits below. Its mean register arrival lies 3.8 ps below the
 sign-off's. The sign-off's figures above are the ones to balance against.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, ``core_clk`` at SS
-     - Clock report, run 014's build
+     - Clock report, run 041's build
      - Limit
    * - skew over all sinks with the SRAMs
-     - 47.4 ps
+     - 45.4 ps
      - 80 ps, the specification's
    * - insertion delay from the corner pin
-     - 333.0 ps
+     - 332.1 ps
      - 350 ps, the specification's
    * - port registers from the mean
-     - 7.4 ps
+     - 10.4 ps
      - 30 ps, the project's (the sign-off allows 5% of the period)
    * - SRAM clock pins, earliest and latest
-     - 294.6, 333.0 ps
+     - 294.9, 332.1 ps
      -
    * - mean arrival at the registers
-     - 296.8 ps
+     - 298.5 ps
      -
 
 The spine treats the ``core_clk`` pin as a sink whose latency is the block's
@@ -551,25 +551,15 @@ the first stage of every synchronizer are kept off the chains.
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2
+   * - 0, 2, 4, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
      - 2,060 each
      - same polarity
-   * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
-     - ``core_clk``
-     - 2,061
-     - inverted
-   * - 4, 5, 6
+   * - 1, 3, 5, 7
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
-     - 2,060 each
-     - same polarity
-   * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
-     - ``core_clk``
-     - 2,061
+     - 2,061 each
      - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -582,15 +572,19 @@ the first stage of every synchronizer are kept off the chains.
      - 11 synchronizer flops, and the 88 spare flops
      -
 
-The DEF of sign-off run 014 has no scan-chain section. The lengths are those
+The DEF of sign-off run 041 has no scan-chain section. The lengths are those
 that the placement step counted as it stitched the chains, and the number kept
-off the chains is from the scan step, both in the build that run 014 signed
-off. The polarities were traced in that build's placed netlist by the scan
-bench's chain tracer, which found the lengths above, the same as in release
-1.0. In ``nunki_clv_m4`` the eight core chains hold 2,233 or 2,234 flops,
-chains 0, 2, 4 and 6 inverted, and chain 8 holds 314. In CI the scan
-bench traces the chains in the placed netlist, with the polarity of each, and
-shifts a pattern through all nine at once.
+off the chains is from the scan step, both in the build that run 041 signed
+off. The polarities were traced in that build's final netlist by the scan
+bench's chain tracer, which found the lengths above, and the scan bench
+shifted 128 bits through all nine chains at once on the same netlist, each
+coming out intact. In ``nunki_clv_m4`` the eight core chains hold 2,233 or
+2,234 flops and chain 8 holds 314, as the placement step of run 042's build
+counted them. The chain tracer on its final netlist finds chains 0 and 4
+inverted and the others of the same polarity, and the shift passes there
+too. ``make signoff``
+traces and shifts the chains in the final netlist of every level, and CI does
+the same in the placed netlist of the base levels.
 
 In the shift mode ``test_mode`` is 1, ``scan_en`` switches and both clocks run
 at 10 ns (100 MHz). ``scan_en`` is the scan enable of the flops and also the
@@ -666,7 +660,7 @@ Inside the block every bus of that table runs east-west on M4 and M6 and
 north-south on M3 and M5. M1 and M2 carry only the pin access. M7 is left to
 the clock trunk, the M7 straps and the logic's own long nets, and carries no
 bus. The router holds the bus nets to M2 to M6. On the layout of sign-off run
-008 the bus-plan script found each bus with all of its wire above M2 on the
+041 the bus-plan script found each bus with all of its wire above M2 on the
 planned layers in both directions, and with the stations that the table
 gives. At the outline both stream buses end at M4 pins, so the top continues
 them east-west in the same layer.
@@ -787,11 +781,12 @@ must fail.
      - not read back, since it is a byte copy of the file that sign-off read
      -
 
-The read-back of the views of release 1.2 passed at both levels, as did that
-of sign-off run 008 before it, where the constraints gave
-the report's worst slacks to within 1.0 ps in both modes at every corner, the
-models agreed with the layout tool's timing of the block to within 1.1 ps at
-both corners, and both netlists were proved equal to the signed-off one.
+The read-back has not been run on the layouts of sign-off runs 041 and 042.
+On the views of release 1.2 it passed at both levels, as it did on those of
+sign-off run 008, where the constraints gave the report's worst slacks to
+within 1.0 ps in both modes at every corner, the models agreed with the
+layout tool's timing of the block to within 1.1 ps at both corners, and both
+netlists were proved equal to the signed-off one.
 OpenSTA times the flat block up to 12 ps more optimistically than the model
 at the setup of ``inv_tready`` and 5.9 ps at ``link_tvalid``, the two tools'
 delay calculation on those paths, so a top that times the block in OpenSTA
@@ -799,14 +794,14 @@ gives up that much margin there and hides no violation (runs/, the read-back
 of the hand-off views).
 
 The derivative nunki_clv_m4
---------------------------
+---------------------------
 
 ``nunki_clv_m4`` is the speed grade with four multipliers. It is built from
 the same RTL with ``NUM_MULT`` = 4, has the same ports, the same module name,
 the same port budgets, supplies and scan chains, and its own outline, layout
 and views (``make views-m4``, under build/nunki_clv_m4/views). A chip uses
 one grade for all eight builders. Everything said above holds for it, except
-the figures below, which come from its release run 015.
+the figures below, which come from its sign-off run 042.
 
 .. list-table::
    :header-rows: 1
@@ -842,26 +837,27 @@ the figures below, which come from its release run 015.
      - x 4.160 to 266.560 um, y 2.151 to 171.729 um
      - x 4.160 to 266.560 um, y 2.151 to 176.049 um
    * - setup, worst (func, SS)
-     - +55.1 ps
-     - +36.4 ps, in the reciprocal
+     - +46.6 ps
+     - +31.3 ps, in the reciprocal
    * - hold, worst (FF)
-     - +9.1 ps
-     - +13.4 ps, into a multiplier of the array at its scan input
+     - +7.1 ps
+     - +7.1 ps, from ``scan_in[1]`` into a write register of bank 1 at its
+       scan input
    * - output setup, output hold
-     - +203.3 ps, +51.4 ps
-     - +224.1 ps, +57.1 ps
+     - +237.0 ps, +52.5 ps
+     - +209.5 ps, +51.1 ps
    * - mean clock arrival at the registers, SS, TT, FF
      - see Clocks
-     - 289.7, 222.0, 183.9 ps
+     - 313.9, 239.3, 197.6 ps
    * - clock report: skew, insertion, port registers
-     - 47.4, 333.0, 7.4 ps
-     - 60.0, 337.2, 9.5 ps
+     - 45.4, 332.1, 10.4 ps
+     - 45.6, 342.6, 14.8 ps
    * - static IR drop, VDD and VSS
-     - 0.91%, 0.73% (estimates)
+     - 0.91%, 0.76% (estimates)
      - 1.25%, 1.00% (estimates), leaving 0.75% and 1.00% to the top
    * - power on the workload, TT
-     - 63.9 mW (estimate)
-     - 72.8 mW (estimate)
+     - 63.8 mW (estimate)
+     - 72.2 mW (estimate)
 
 Both levels have their pins in the same order and, on the west and south
 edges, at the same places. The east row moves with the output buffer by
@@ -872,22 +868,24 @@ or its LEF.
 The metal-only change nunki_clv_m4_eco
 --------------------------------------
 
-``nunki_clv_m4_eco`` is ``nunki_clv_m4`` of release 1.2 with ERROR.FRAME made
-write-1-to-clear (doc/interface.rst, section ERROR.FRAME at level
-nunki_clv_m4_eco). Its views are built with ``make views-eco`` under
-build/nunki_clv_m4_eco/views. A top that holds the derivative of release 1.2
-takes the change as new masks for the layers below alone.
+``nunki_clv_m4_eco`` is ``nunki_clv_m4`` of sign-off run 042 with ERROR.FRAME
+made write-1-to-clear (interface, section FRAME at level
+nunki_clv_m4_eco), and sign-off run 043 gave SIGNOFF PASS on it. Its views
+are built with ``make views-eco`` under build/nunki_clv_m4_eco/views. A top
+that holds the derivative of run 042 takes the change as new masks for the
+layers below alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Against ``nunki_clv_m4`` of release 1.2
+     - Against ``nunki_clv_m4`` of sign-off run 042
    * - masks that change
      - M1 to M5 and the vias V1 to V4; the cells, their places, the fill and
-       every shape from V5 up are unchanged ([frozen] of its sign-off)
+       every shape from V5 up are unchanged ([frozen] of sign-off run 043)
    * - LEF abstract
-     - the same file (the views check compares them byte for byte)
+     - the same file, which the views check compares byte for byte (not run
+       on the layouts of runs 042 and 043)
    * - ports, pins, timing budgets, supplies, scan chains
      - unchanged
    * - netlist
@@ -935,7 +933,8 @@ sees the same registers on both parts of the derivative: a write of 1 to
 ERROR bit 0 clears FRAME on the ECO part and on the grade alike. It is
 laid out anew from its own synthesis, so its netlist, masks and timing
 views are its own. Its views are built with ``make views-1ghz`` under
-build/nunki_clv_m4_1ghz/views.
+build/nunki_clv_m4_1ghz/views. Sign-off run 044 gave SIGNOFF PASS on it at
+1.000 ns, and the figures below come from that run and its build.
 
 .. list-table::
    :header-rows: 1
@@ -964,8 +963,8 @@ build/nunki_clv_m4_1ghz/views.
      - the derivative's: 2,457 cycles a site (2.46 us at 1.000 ns), link read
        4 cycles, pivot loop 14 cycles, nine chains
    * - thresholds
-     - 6.3% LVT and 0.8% SLVT of the cells, against 8.2% and 4.4% at the
-       derivative (16.1% and 3.4% in release 1.4)
+     - 5.5% LVT and 1.1% SLVT of the cells, against 9.2% and 3.8% at the
+       derivative of run 042 (16.1% and 3.4% in release 1.4)
    * - hold at the pins
      - the block keeps hold margin inside for a top that meets the budgets:
        its SRAM inputs and input ports were repaired to 20 and 10 ps in the
@@ -1009,7 +1008,7 @@ Not checked at the block level
    :header-rows: 1
 
    * - Item
-     - What sign-off run 014 did
+     - What sign-off run 041 did
      - Left to the top
    * - flat timing at the top
      - timed the block alone against the budgets above
@@ -1027,7 +1026,7 @@ Not checked at the block level
      - power of the workload that the accelerator runs
    * - DRC
      - the deck ran on 101 of the die's 504 windows, drawn by the command's
-       default seed since the run named none. The 66,688 markers in 15 rules
+       default seed since the run named none. The 68,136 markers in 14 rules
        that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
      - DRC of the whole die, the SRAMs included
@@ -1042,13 +1041,13 @@ Not checked at the block level
      - one set of RC rules served the slow and the fast corner
      -
    * - equivalence with the RTL
-     - 461 of the 52,154 compare points rest on 64 random runs of 20,000
+     - 447 of the 52,160 compare points rest on 64 random runs of 20,000
        cycles with no difference, and were not proved
      -
    * - scan paths
      - equivalence was compared with ``scan_en`` at 0 and without
        ``scan_out``. The chains rest on the scan shift simulation of the
-       placed netlist.
+       final netlist, which ``make signoff`` runs beside the sign-off.
      - test of the chains through the top's test access
    * - clock-domain crossings
      - checked by structure with ``scan_en`` and ``scan_in`` at 0, so paths
@@ -1061,10 +1060,11 @@ Not checked at the block level
      - each input driven from the domain of the clock that times it (the
        resets may be asynchronous outside the shift mode)
    * - hand-off views
-     - not part of the sign-off. The read-back of release 1.2's views passed
-       (section Hand-off views). It covers no TT and no shift-mode model,
-       neither the reset nor the scan ports of the models, and not their
-       minimum period and pulse width checks.
+     - not part of the sign-off, and not run on the layout of run 041. The
+       read-back of release 1.2's views passed (section Hand-off views). It
+       covers no TT and no shift-mode model, neither the reset nor the scan
+       ports of the models, and not their minimum period and pulse width
+       checks.
      - pin access and the supply connection to the M9 pins, which no top has
        yet tried
    * - orientation

@@ -7,14 +7,17 @@ something. Slack is at the SS corner in the ``func`` mode with 5% OCV and the
 with a name stands beside this file.
 
 Digest files stand here too, each written by ``sha256sum``.
-``nunki_clv_m4_release_1.2.sha256`` holds the derivative's final DEF of a
-rebuild of release 1.2, which the ECO level checks before it starts (record
-016). ``release_1.3.sha256`` holds the synthesized netlists, final DEFs and
+``nunki_clv_m4_base.sha256`` holds the derivative's final DEF, which the
+ECO level checks before it starts (record 039);
+``nunki_clv_m4_release_1.2.sha256`` held that of a rebuild of release 1.2
+for the same check up to release 1.5 (record 016). ``release_1.3.sha256`` holds the synthesized netlists, final DEFs and
 final netlists of all three levels from the clean clone of release 1.3
 (record 017), and later releases are held to it with ``sha256sum -c`` in
 build/ (record 020). ``release_1.4.sha256`` holds the same three files of the
 speed grade from the clean clone of release 1.4 (record 029), and
-``release_1.5.sha256`` those of release 1.5 (record 035).
+``release_1.5.sha256`` those of release 1.5 (record 035), and
+``release_1.6.sha256`` the same three files of all four levels of release
+1.6 (record 039).
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +462,103 @@ speed grade from the clean clone of release 1.4 (record 029), and
      - 0 (router and deck)
      - 13,728
      - 035-release.rst
+   * - 039 ``nunki_clv_m4``, the changed RTL
+     - 5511372
+     - GDS, ``make signoff-record``, SIGNOFF PASS; the project's clock report fails, insertion 360.6 ps
+     - +25.5
+     - 0
+     - +8.7
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,900
+     - 039-monitors-held-beat.rst
+   * - 040 ``nunki_clv_m4_1ghz``, the changed RTL
+     - 5511372
+     - killed for memory in the sign-off after 1,172 s, four sign-offs side by side
+     - not measured
+     - not measured
+     - not measured
+     - none over the real capacity
+     - not run
+     - not measured
+     - 039-monitors-held-beat.rst
+   * - 041 ``nunki_clv``, the changed RTL
+     - 5511372
+     - GDS, ``make signoff-record``, SIGNOFF PASS; the project's scripts pass
+     - +46.6
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 12,560
+     - 039-monitors-held-beat.rst
+   * - 042 ``nunki_clv_m4``, the grade's SRAM clock feeds
+     - c820970
+     - GDS, ``make signoff-record``, SIGNOFF PASS; the project's scripts pass
+     - +31.3
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,826
+     - 039-monitors-held-beat.rst
+   * - 043 ``nunki_clv_m4_eco``, on run 042's layout
+     - c820970
+     - GDS, ``make signoff-record``, SIGNOFF PASS, [frozen] 13 of 13; the project's scripts pass
+     - +31.3
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,826
+     - 039-monitors-held-beat.rst
+   * - 044 ``nunki_clv_m4_1ghz``, the changed RTL
+     - c820970
+     - GDS, ``make signoff-record``, SIGNOFF PASS; the project's scripts pass
+     - +24.3
+     - 0
+     - +9.3
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,905
+     - 039-monitors-held-beat.rst
+   * - 045 release 1.6, ``nunki_clv_m4_eco``
+     - c6012cb (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS, [frozen] 13 of 13; the project's scripts pass
+     - +31.3
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,826
+     - 039-monitors-held-beat.rst
+   * - 046 release 1.6, ``nunki_clv_m4``
+     - c6012cb (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +31.3
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,826
+     - 039-monitors-held-beat.rst
+   * - 047 release 1.6, ``nunki_clv``
+     - c6012cb (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS; the project's scripts pass
+     - +46.6
+     - 0
+     - +7.1
+     - none over the real capacity
+     - 0 (router and deck)
+     - 12,560
+     - 039-monitors-held-beat.rst
+   * - 048 release 1.6, ``nunki_clv_m4_1ghz``
+     - c6012cb (clean clone)
+     - GDS, ``make signoff RELEASE=1``, SIGNOFF PASS, record 31 of 31; the project's scripts pass
+     - +24.3
+     - 0
+     - +9.3
+     - none over the real capacity
+     - 0 (router and deck)
+     - 13,905
+     - 039-monitors-held-beat.rst

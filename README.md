@@ -24,88 +24,82 @@ southwest corner. Each colour is one RTL unit, and the magenta marks in a
 regular grid are the spare-cell groups. doc/layout_m4.png shows it
 routed, and doc/layout_placed.png and doc/layout.png show `nunki_clv`.
 
-A third level, `nunki_clv_m4_eco`, is `nunki_clv_m4` of release 1.2 after a
-change in metal alone: ERROR.FRAME clears on a write of 1, built from eight
+A third level, `nunki_clv_m4_eco`, is `nunki_clv_m4` after a change in
+metal alone: ERROR.FRAME clears on a write of 1, built from eight
 spare cells in the southwest corner (doc/layout_frame_eco.png shows the
 changed nets). A fourth, `nunki_clv_m4_1ghz`, is the 1.0 GHz speed grade of
 the derivative: the same function with the FRAME change, laid out anew for a
 1,000 ps core clock in the derivative's outline and pins (doc/layout_m4_1ghz.png
 and doc/layout_placed_m4_1ghz.png; doc/hold_buffers_m4_1ghz.png marks its
-hold buffers in release 1.4 and now). The routed pictures, doc/layout.png,
+hold buffers in releases 1.4 and 1.5). The routed pictures, doc/layout.png,
 doc/layout_m4.png, doc/layout_m4_eco.png and doc/layout_m4_1ghz.png, have
 the placed pictures' width, with each signal layer in its own colour.
 
-**Release 1.5 is commit 0d3fdf2.** It recovers area and power on the
-speed grade `nunki_clv_m4_1ghz` (record 034) with the grade's function, pins, outline, mesh, spare groups and timing
-bars unchanged. Hold is repaired by path kind to margins sized from the
-measured drift of hold slack, without the repair's padding of narrowly met
-endpoints and with the kit's delay cells; the scan chains are stitched again
-along the clock leaves; and a recovery pass after the clock tree and another
-on the routed wires take buffers out and move gates and flops to smaller
-drives and RVT where slack allows. On the grade's recording sign-off, run 034
-(record 034), the hold buffers fall from 7,813 to 2,877, the
-cell area from 14,328 to 13,728 um2 (-4.2%), and the standard cells' power on
-the workload at TT from 29.54 to 28.06 mW (-5.0%: internal -4.3%, switching
--6.1%, leakage -62%), for 8.7 ps of setup (+31.2 to +22.5 ps) and 1.2 ps of
-hold at FF (+13.4 to +12.2 ps). In a clean clone of 0d3fdf2 with build/
-empty, `make signoff RELEASE=1` rebuilt every level from synthesis and gave
-SIGNOFF PASS at all four levels (runs 035 to 038, record 035), and the
-project's own checks passed at every level. The grade's layout is run 034's
-byte for byte, and its digests are in runs/release_1.5.sha256. The shared
-scripts change only under the grade's settings, and the three older levels
-match runs/release_1.3.sha256 on all nine files.
+**Release 1.6 is commit c6012cb** (release runs 045 to 048, record 039). It mends two faults
+at the ports (record 039). The latency monitors take a new worst value only
+when a measurement stops, so LINK_READ and PIVOT registers never show a
+count still running. The loader discards the link beat that the source
+still offers when a core reset ends, which AXI4-Stream obliges the source to
+hold and which could be the abandoned job's beat 0 (interface, section Link
+stream). The bench checks both, and both checks fail on release 1.5's RTL.
+`make signoff` now runs the scan shift and four-state reset simulations on
+the final netlist at every level. Every level was laid out anew from
+synthesis with its outline, macros, pins and grid unchanged. The
+derivative's SRAM clocks take the grade's feeds, since on the new layout
+they came 360.6 ps after the corner pin, and the ECO level's FRAME change was
+made again on the new derivative with the same eight spares and 17 nets.
+Recording runs 041 to 044 gave SIGNOFF PASS at all four levels, and the
+project's own checks passed on their builds. In a clean clone of c6012cb
+with build/ empty, `make signoff RELEASE=1` rebuilt the same layouts byte
+for byte and gave SIGNOFF PASS at all four levels (runs 045 to 048), with
+every own check passing. The grade now misses two of release 1.5's goals,
+power and area, by small margins (Status).
 
-**Release 1.4 is commit d40303a.** It adds the speed grade
-`nunki_clv_m4_1ghz` (record 029), built from copies of the locked RTL and
-bench with both patches of eco/ applied, so that FRAME is write-1-to-clear
-on both parts of the derivative, and judged at 1.000 ns with 300 ps on the
-core-clock ports and 666.6 ps kept on the fabric-clock ports. In a clean
-clone of d40303a with build/ empty, `make signoff RELEASE=1` rebuilt every
-level from synthesis and gave SIGNOFF PASS at all four levels (runs 030 to
-033), and the project's own checks passed at every level. The grade signed
-off there with +31.2 ps of setup, +13.4 ps of hold, 3.4% SLVT and 76.6 mW
-on the workload; its digests are in runs/release_1.4.sha256, and it stays
-buildable from d40303a.
+Release 1.5 (0d3fdf2, record 035) recovered area and power on the grade,
+to 2,877 hold buffers, 13,728 um2 of cells and 28.06 mW in the standard
+cells on its layout. Release 1.4 (d40303a, record 029) added the grade,
+built from copies of the locked RTL and bench with both patches of eco/
+applied and judged at 1.000 ns. Each of them gave SIGNOFF PASS at all four
+levels in its clean clone and builds from its own commit, with its digests in
+runs/.
 
 Release 1.3.2 (93dbe09, record 026) made the bench run the core clock at
 the period that sign-off passes it.
 
-Releases 1.4 (d40303a), 1.3.2 (93dbe09), 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
+Releases 1.5 (0d3fdf2), 1.4 (d40303a), 1.3.2 (93dbe09), 1.3.1 (0419111), 1.3 (db9e6a1), 1.2.1 (e473ae5), 1.2 (412f2f2),
 1.1 (e1dd0d6) and 1.0 (7ba679a) build from their own commits, and no later
 commit rewrites history.
 
 ## Targets and results
 
-Runs 037, 036, 035 and 038 are the release 1.5 sign-offs of `nunki_clv`,
-`nunki_clv_m4`, `nunki_clv_m4_eco` and `nunki_clv_m4_1ghz` in record 035,
-from a clean clone of 0d3fdf2. The first three give the figures of release
-1.4's runs 032, 031 and 030, and the grade's those of its recording run 034
-(record 034) on the same layout. "Its build" means the project's own scripts
-on the build that the release run read.
+Runs 041, 042, 043 and 044 are the recording sign-offs of `nunki_clv`,
+`nunki_clv_m4`, `nunki_clv_m4_eco` and `nunki_clv_m4_1ghz` on the layouts
+of release 1.6 (record 039), each SIGNOFF PASS. "Its build" means the
+project's own scripts on the build that the run read. In a clean clone of c6012cb, release runs 045 to 048 rebuilt the same four layouts byte for byte and gave SIGNOFF PASS with the recorded figures.
 
 | Target | Specification | `nunki_clv` (NUM_MULT 2) | `nunki_clv_m4` (NUM_MULT 4) | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` (1.0 GHz) |
 |---|---|---|---|---|---|
-| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +55.1 ps (run 037) | +36.4 ps (run 036) | +36.4 ps (run 035) | +22.5 ps at 1.000 ns (run 038; +31.2 ps in release 1.4) |
-| hold, SS, TT and FF, both modes | met | +9.1 ps at FF (run 037) | +13.4 ps at FF (run 036) | +13.4 ps at FF (run 035); new paths +37.6 ps at FF (record 016) | +12.2 ps at FF (run 038); SRAM inputs +22.3 ps, input ports +15.1 ps at FF (run 034, the same layout) |
-| clock skew, core_clk, all sinks with macros | at most 80 ps | 47.4 ps (its build) | 60.0 ps (its build) | 60.0 ps (its build) | 43.3 ps (its build) |
-| insertion delay from the corner pin | at most 350 ps | 333.0 ps (its build) | 337.2 ps (its build) | 337.2 ps (its build) | 329.6 ps (its build) |
-| port registers against the mean arrival | within 30 ps | 7.4 ps (its build) | 9.5 ps (its build) | 9.5 ps (its build) | 13.2 ps (its build) |
-| SLVT share | at most 32% of cells | 3.1% (its build) | 3.6% (its build) | 3.6% (its build) | 0.8% (its build; 3.4% in release 1.4) |
-| static IR drop, per rail | at most 2% | 0.91% VDD, 0.73% VSS, estimates (run 037) | 1.25% VDD, 1.00% VSS, estimates (run 036) | 1.25% VDD, 1.00% VSS, estimates (run 035) | 1.27% VDD, 1.02% VSS, estimates (run 038) |
-| link read, both banks | at most 6 cycles | 4 (run 037) | 4 (run 036) | 4 (run 035) | 4 (run 038) |
-| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 037) | 14, row 5: 9 (run 036) | 14, row 5: 9 (run 035) | 14, row 5: 9 (run 038) |
-| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 037) | 2,457 (run 036) | 2,457 (run 035) | 2,457, and 2,457 ns a site at most 2,500 (run 038) |
-| multipliers; cycles times multipliers | 2 to 6; at most 10,200 | 2; 8,568 (run 037) | 4; 9,828 (run 036) | 4; 9,828 (run 035) | 4; 9,828 (run 038) |
-| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,262 (run 037) | 76,558 (run 036) | 76,358, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 035) | 79,667; 90,444 placed, 95,421 in release 1.4 (run 038) |
-| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 037) | 51.7%, 1.592; die 281.124 x 178.200 um (run 036) | the derivative's (run 035) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
-| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 035) | none |
-| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.7 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
-| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 037) | 28 and 18; 99.5%, 98.9% (run 036) | 28 and 18; 99.5%, 98.9% (run 035) | 28 and 18; 99.5%, 98.9% (run 038) |
+| setup, SS with 5% OCV, both modes | met at 1.111 ns (1.000 ns for the grade) | +46.6 ps (run 041) | +31.3 ps (run 042) | +31.3 ps (run 043) | +24.3 ps at 1.000 ns (run 044) |
+| hold, SS, TT and FF, both modes | met | +7.1 ps at FF, +25.5 at SS, +16.9 at TT (run 041) | +7.1 ps at FF, +26.0 at SS, +17.3 at TT (run 042) | +7.1 ps at FF (run 043) | +9.3 ps at FF, +22.5 at SS, +17.3 at TT (run 044) |
+| clock skew, core_clk, all sinks with macros | at most 80 ps | 45.4 ps (its build) | 45.6 ps (its build) | 45.6 ps (its build) | 49.7 ps (its build) |
+| insertion delay from the corner pin | at most 350 ps | 332.1 ps (its build) | 342.6 ps (its build) | 342.6 ps (its build) | 348.0 ps (its build) |
+| port registers against the mean arrival | within 30 ps | 10.4 ps (its build) | 14.8 ps (its build) | 14.8 ps (its build) | 8.0 ps (its build) |
+| SLVT share | at most 32% of cells | 3.8% (its build) | 3.8% (its build) | 3.8% (its build) | 1.1% (its build) |
+| static IR drop, per rail | at most 2% | 0.91% VDD, 0.76% VSS, estimates (run 041) | 1.25% VDD, 1.00% VSS, estimates (run 042) | 1.25% VDD, 1.00% VSS, estimates (run 043) | 1.27% VDD, 1.02% VSS, estimates (run 044) |
+| link read, both banks | at most 6 cycles | 4 (run 041) | 4 (run 042) | 4 (run 043) | 4 (run 044) |
+| pivot loop, every block row | at most 17 cycles | 14, row 5: 9 (run 041) | 14, row 5: 9 (run 042) | 14, row 5: 9 (run 043) | 14, row 5: 9 (run 044) |
+| throughput | 5,000 / 2,500 cycles a site at most | 4,284 (run 041) | 2,457 (run 042) | 2,457 (run 043) | 2,457, and 2,457 ns a site at most 2,500 (run 044) |
+| multipliers; cycles times multipliers | 2 to 6 in the requirements, 2 and 4 accepted; at most 10,200 | 2; 8,568 (run 041) | 4; 9,828 (run 042) | 4; 9,828 (run 043) | 4; 9,828 (run 044) |
+| cells after synthesis | about 50,000 at four multipliers; limit 100,000 | 68,429 (run 041) | 76,308 (run 042) | 76,519, a synthesis of the patched RTL for the equivalence check; the layout is the derivative's (run 043) | 80,288; 91,382 placed (run 044) |
+| outline, fixed at RTL freeze | 52% starting utilization, 1.6:1 | 51.8%, 1.594; die 274.590 x 173.880 um (run 041) | 51.7%, 1.592; die 281.124 x 178.200 um (run 042) | the derivative's (run 043) | the derivative's; LEF equal to the derivative's, pin by pin (its build) |
+| metal-only change | cells added, removed, moved, resized 0; V5 to M9 unchanged; nets rerouted at most those connected | none | none | 0, 0, 0, 0; 0 changes on V5 to M9; 17 nets of 17 (run 043) | none |
+| spare cells | about 1% of the cells, every logic cell within about 25 um of a group | 44 groups, 704 cells (1.0%), farthest cell 23.9 um (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.9 um (its build) | 8 of the 768 used, all listed; the rest as placed (its build) | 48 groups, 768 cells (1.0%), farthest cell 23.7 um (its build) |
+| mutants, default draw; coverage | 26 of 30 and 14 of 20 in control; 90% lines and branches | 28 and 18; 99.5%, 98.9% (run 041) | 28 and 19; 99.5%, 98.9% (run 042) | 28 and 19; 99.5%, 98.9% (run 043) | 28 and 19; 99.5%, 98.9% (run 044) |
 | bus plan | layout matches the table | matches (its build) | matches (its build) | matches (its build) | matches (its build) |
-| power on the workload, TT | none | 63.9 mW, estimate (run 037) | 72.8 mW, estimate (run 036) | 72.8 mW, estimate (run 035) | 75.1 mW, estimate (run 038; 76.6 mW in release 1.4) |
-| hold buffers, the grade | at most half of release 1.4's 7,813 | | | | 2,877 (run 038's build) |
-| standard cells' power on the workload, TT, the grade | at least 5% under release 1.4's 29.54 mW | | | | 28.06 mW, -5.0%: internal 18.47 (-4.3%), switching 9.56 (-6.1%), leakage 0.024 mW (-62%), estimate (run 038) |
-| cell area, the grade | at least 3% under release 1.4's 14,328 um2 | | | | 13,728 um2, -4.2% (run 038) |
+| power on the workload, TT | none | 63.8 mW, estimate (run 041) | 72.2 mW, estimate (run 042) | 72.2 mW, estimate (run 043) | 75.3 mW, estimate (run 044) |
+| hold buffers, the grade | at most half of release 1.4's 7,813 (record 034's goal) | | | | 3,281 (run 044's build; 2,877 in release 1.5) |
+| standard cells' power on the workload, TT, the grade | at least 5% under release 1.4's 29.54 mW (record 034's goal) | | | | 28.28 mW, -4.3%, missed; internal 18.63, switching 9.63, leakage 0.028 mW, estimate (run 044; 28.06 mW in release 1.5) |
+| cell area, the grade | at least 3% under release 1.4's 14,328 um2 (record 034's goal) | | | | 13,905 um2, -2.95%, missed by 7 um2 (run 044; 13,728 um2 in release 1.5) |
 
 The IR drop
 rests on the SRAMs' stated power and a workload without cell delays, and
@@ -118,26 +112,23 @@ cells of both levels by unit (section Sizes and margins).
 ## Status
 
 Closed:
-- Release 1.5, record 035: SIGNOFF PASS at all four levels in a clean clone
-  of 0d3fdf2 (runs 035 to 038), every project check passing, the three older
-  levels byte-identical to release 1.3 and the grade to its recording run
-  034. CI, now in three lanes side by side, passed from a clean clone with an
-  empty HOME in 9.8 minutes for 965c52f beside the release runs, and in
-  7.6 minutes for 5e889e6 with nothing else running.
-- Power and area recovery on the speed grade (record 034), on its recording
-  run 034 (SIGNOFF PASS at 1.000 ns, 28 checks, figures recorded) and release
-  run 038 (29 checks with the record), and the project's own checks on the
-  release build: clock report (skew 43.3 ps, insertion 329.6 ps,
-  port spread 13.2 ps), utilization, SLVT share (0.8%), bus plan,
-  floorplan and scan settings, spare cells, meeting count (20), late-reset
-  window (20 of 20), drop-in LEF against the derivative's, equivalence of
-  the final netlist with the patched RTL (EQUIVALENT), the scan shift through
-  all nine re-stitched chains (18,184 flops, 128 bits out intact on each, no
-  spare on a chain) and the four-state reset simulation. Every goal of the
-  recovery is met: hold buffers 2,877 against at most 3,906, standard-cell
-  power 5.0% under release 1.4's, cell area 4.2% under, setup +22.5 ps
-  against +20 ps, hold met at SS, TT and FF in both modes. Review findings P1
-  to P5 are closed with the runs and checks named in doc/design_review.rst.
+- Release 1.6, record 039: the monitors and the held link beat are mended
+  in the RTL, and the bench's two new checks (monitor registers read in
+  every fabric cycle in `regs`, a job behind a beat 0 held across a core
+  reset in `core_reset`) fail on release 1.5's RTL at both multiplier
+  counts and both periods and pass now, in Verilator and in the four-state
+  simulator. Every level was laid out anew, and recording runs 041 to 044
+  gave SIGNOFF PASS at all four levels, 28 checks each and 29 at the ECO
+  level with [frozen] 13 of 13. The project's own checks passed on their
+  builds: clock report, utilization, SLVT share, bus plan, floorplan and
+  scan settings, spare cells, meeting count (21 and 20), late-reset window
+  (20 of 20), at the grade the drop-in LEF (375 pins and every other line
+  equal) and equivalence of the final netlist with the patched RTL, at the
+  ECO level the spare list, the cone check and equivalence (EQUIVALENT), and
+  at every level the chain trace, the scan shift through all nine chains
+  and the four-state reset simulation on the final netlist. In a clean clone of c6012cb with build/ empty, `make signoff RELEASE=1` for each level, in two lanes side by side, rebuilt the same four layouts byte for byte (runs/release_1.6.sha256) and gave SIGNOFF PASS at all four levels (runs 045 to 048) in 5,337 s, and every make exited 0, so every own check passed.
+- The grade's hold buffers stay within record 034's goal (3,281 against at
+  most 3,906) and its setup above the +20 ps floor (+24.3 ps, run 044).
 - Release 1.3.2, record 026: the release sign-off gave SIGNOFF PASS at all
   three levels in a clean clone (runs 026, 027 and 028), with the lock and
   every recorded figure among the passed checks. The project's own scripts
@@ -167,17 +158,20 @@ Closed:
   release 1.3.1's bench, draw for draw, and the mutants that the changed
   tests catch (the factor unit left running by a core reset, the block
   buffer's grant beside a write) are still caught, at 1.000 ns too. Coverage
-  is 99.5% of lines and 98.9% of branches at all three levels (runs 026 to
-  028). Caught of 30 over all modules and of 20 in control logic, each draw
-  with its own `--out`, on c2638bd and, for the grade, on 0d3fdf2 (record 035):
+  is 99.5% of lines and 98.9% of branches at every level (runs 041 to 044).
+  Caught of 30 over all modules and of 20 in control logic, each draw with
+  its own `--out`; the default draw on the bench of release 1.6 (runs 041 to
+  044), seed 3 at the base levels on it too (record 039), and the other
+  seeds on release 1.5's bench (c2638bd, and 0d3fdf2 for the grade, record
+  035):
 
   | Draw | `nunki_clv` | `nunki_clv_m4` | `nunki_clv_m4_eco` | `nunki_clv_m4_1ghz` |
   |---|---|---|---|---|
-  | default | 28, 18 | 28, 18 | 28, 18 | 28, 18 |
-  | seed 2 | 27, 19 | 27, 20 | not run | 27, 20 |
-  | seed 3 | 25, 18 (below the bar) | 25, 17 (below the bar) | not run | 25, 17 (below the bar) |
-  | seed 4 | 29, 15 | 27, 15 | not run | 27, 16 |
-  | seed 5 | 28, 18 | 28, 18 | not run | 28, 18 |
+  | default | 28, 18 | 28, 19 | 28, 19 | 28, 19 |
+  | seed 2, release 1.5's bench | 27, 19 | 27, 20 | not run | 27, 20 |
+  | seed 3 | 25, 18 (below the bar) | 25, 17 (below the bar) | not run | 25, 17 on release 1.5's bench (below the bar) |
+  | seed 4, release 1.5's bench | 29, 15 | 27, 15 | not run | 27, 16 |
+  | seed 5, release 1.5's bench | 28, 18 | 28, 18 | not run | 28, 18 |
 - The bench catches every mutant survivor that a test at the ports was found
   to reach (release 1.3.1, record 020); every other survivor has a reason in
   tb/README.rst.
@@ -191,42 +185,51 @@ Closed:
   period) and a change of the SRAM clock feeds that brought the insertion
   delay from 354.1 to 335.2 ps. Review findings S1, S4 and S5 are closed
   with the runs and checks named in doc/design_review.rst.
-- The FRAME change (record 016): eight spare cells of group `spare_r0c0` and
-  two moved pins of one read-multiplexer cell, no cell added, removed, moved
+- The FRAME change (records 016 and 039): eight spare cells of group
+  `spare_r0c0` and two moved pins of one read-multiplexer cell, made again
+  on the derivative of release 1.6, no cell added, removed, moved
   or resized, fill included; V5 to M9, pins, outline and clock tree
   unchanged; 17 nets rerouted, exactly the nets that the change connects.
 
 Open:
+- The grade misses two of record 034's goals on the layout of release 1.6,
+  listed in signoff/pending: standard-cell power 28.28 mW, 4.26% under
+  release 1.4's against the 5% goal, and cell area 13,905 um2, 2.95% under
+  against the 3% goal (7 um2). Release 1.5 met both on its layout (28.06 mW,
+  13,728 um2). The changed RTL synthesizes to 621 more cells at the grade,
+  and its SRAM inputs take 409 more hold buffers (record 039). No recovery
+  was tried on the new layout.
 - Mutant draws below the bar of 26 of 30, listed misses: `nunki_clv` seed 3,
-  `nunki_clv_m4` seed 3 and `nunki_clv_m4_1ghz` seed 3, 25 of 30 each. Their
-  five survivors each are judged unreachable at the ports in tb/README.rst;
-  the grade's seed 3 draws the derivative's mutants, survivors included. The
-  default draw and seeds 2, 4 and 5 pass at both base levels and at the
-  grade, and the default draw at the ECO level (records 026 and 035).
+  `nunki_clv_m4` seed 3 and `nunki_clv_m4_1ghz` seed 3, 25 of 30 each. On
+  the bench of release 1.6 the seed 3 draws of both base levels give the same
+  survivors again, which tb/README.rst judges unreachable at the ports; the
+  grade's seed 3 draw was not repeated on this bench. Seeds 2, 4 and 5 and
+  the ECO level's other draws were not repeated either; the default draw
+  passes at every level (runs 041 to 044).
+- The hand-off views and their read-back (`make views-check` and its
+  variants) were not run on the layouts of release 1.6; their last passing
+  read-back is release 1.5's (record 035).
+- The grade's insertion delay stands 2.0 ps under its 350 ps limit (348.0 ps
+  at `u_bank0.g_macro[8]`), the derivative's 7.4 ps. Hold at FF is +7.1 ps
+  at both base levels.
 - The layout tool's timing-model writer counts the speed-up of two gate
-  inputs that carry one signal about twice; on release 1.4's grade that made
-  the Liberty model read `inv_tready`'s hold 7.9 ps pessimistic at SS
-  (runs/views-readback.rst). On run 034's layout `make views-check-1ghz`
-  passes every figure, and the pending row is gone, but the writer's
-  behaviour stands for any input whose hold path passes such a gate.
-- The grade's margins are thin: its standard-cell power is 0.006 mW inside
-  the 5% goal, and its internal power alone fell 4.3%; sign-off and the
-  flow's timer differ by up to 13 ps at SRAM inputs and 9 ps at long scan
-  hops, which the margins of record 034 cover; and the ECO stage opens a
-  round on every build for its 16 ps setup margin (the hold target alone
-  would not open one). The SRAM clock arrival lever, fences and useful skew
-  were not tried. The hold-buffer counts of record 034's attempts 1 to 8 leave
-  out the three to six buffers inside the kept modules, which the counting
-  script missed until record 035.
+  inputs that carry one signal about twice (runs/views-readback.rst), which
+  stands for any input whose hold path passes such a gate.
+- Sign-off and the flow's timer differ by up to 13 ps at SRAM inputs and 9 ps
+  at long scan hops (record 034); the ECO stage opens a round on every build
+  for its 16 ps setup margin. The SRAM clock arrival lever, fences and useful
+  skew were not tried on the grade.
+- A monitor now shows only measurements that stop, so a link read or pivot
+  loop that never completes leaves its register at its last worst value.
 
 What the sign-off left out, from its notes, at every level:
 - DRC on ASAP7 runs on about a fifth of the die's windows per draw (101 of
-  504 for `nunki_clv`, 105 of 522 for `nunki_clv_m4`). Markers in rules that
+  504 for `nunki_clv`, 105 of 522 for `nunki_clv_m4`, runs 041 and 042). Markers in rules that
   stock blocks break too are not judged. The SRAMs are black boxes taken as
   their LEF pins, and ASAP7 has no LVS deck, so LVS traced metal and vias to
   the cells' pins.
 - Some compare points of the RTL equivalence rest on 20,000 random cycles
-  (451 in `nunki_clv`, 568 in `nunki_clv_m4`), and equivalence was shown
+  (447 in `nunki_clv`, 565 in `nunki_clv_m4`, runs 041 and 042), and equivalence was shown
   with `scan_en` at 0.
 - In `nunki_clv_m4` the engine's `accumulate_part` registers are listed as
   moved registers: with two lanes they carry a constant without reset, which
@@ -250,24 +253,16 @@ factor unit left out of the reset shows only in some of the twenty rounds,
 the ECO level a START pending that lasts one status copy longer would pass,
 since the specification bounds it from below only; the ECO leaves the frame
 bit's old branch to the read multiplexer on M4 to M7 as a stub on its net,
-because M6 and M7 are frozen (about 28 um of wire); the digest of release
-1.2's DEF was taken from a rebuild, since release 1.2's runs kept none
-(record 016); the four-state reset
+because M6 and M7 are frozen (about 28 um of wire); the four-state reset
 simulation of the RTL does not see a clock gate whose enable lacks the reset,
 which only its netlist run catches; the clock-tree stage's own clock report,
 on estimated wires, reads the insertion delay about 50 ps long, so only the
 routed report is held to the targets; in `nunki_clv` the reciprocal sits in
 the northeast corner, far from the multiplier array (runs/, record 007),
-which the derivative's fences correct; the insertion delay now stands 17.0 ps
-and 12.8 ps under its 350 ps limit, at an SRAM clock pin of bank 0;
+which the derivative's fences correct;
 the Liberty models carry the layout tool's delays, which OpenSTA reads up to
 12 ps more optimistically on the flat block (runs/, read-back of the views);
-the bench checks test mode only through a reset and a job after it. The
-rebuild with fixed pins and spare cells cost the derivative 8.8 ps of setup
-(+45.2 to +36.4 ps, on a path inside the reciprocal that neither touches),
-while `nunki_clv` gained 10.1 ps; the hold repair itself changed no setup
-figure. Skew rose from 38.2 and 48.3 ps to 47.4 and 60.0 ps with the new
-trees, within the 80 ps limit.
+the bench checks test mode only through a reset and a job after it.
 
 ## Hand-off views
 
@@ -288,7 +283,7 @@ figures beside `nunki_clv`'s.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, layout pictures, the sign-off reports of release 1.5's runs 037, 036, 035 and 038 (signoff_excerpt*.txt) |
+| doc/ | specification (plan.rst), interface, integration notes, design review, reference model, layout pictures, the sign-off reports of release 1.6's runs 047, 046, 045 and 048 (signoff_excerpt*.txt) |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, unit benches, scan and reset benches, macro models |
 | model/ | bit-exact reference model and case generator |
@@ -328,8 +323,9 @@ the speed grade in build/nunki_clv_m4_1ghz.
   the speed grade, the flow through placement with its checks, `signoff run
   --only lock,design,bench` at 1.000 ns and its early sign-off.
 - `make signoff`: rebuilds to GDS and runs the whole sign-off, compared with
-  runs/signoff.csv, and the project's own checks (about 50 minutes from a
-  clean checkout). `make signoff RELEASE=1` adds the release bars and, with no
+  runs/signoff.csv, and the project's own checks, the scan shift and reset
+  simulations on the level's final netlist among them (about 50 minutes
+  from a clean checkout). `make signoff RELEASE=1` adds the release bars and, with no
   level named, runs every level in turn (about three hours).
 - `make signoff-record`: the same sign-off, writing its figures into
   runs/signoff.csv; run it on purpose after a change that moves them.

@@ -48,6 +48,9 @@ synthesis with its outline, macros, pins and grid unchanged. The
 derivative's SRAM clocks take the grade's feeds, since on the new layout
 they came 360.6 ps after the corner pin, and the ECO level's FRAME change was
 made again on the new derivative with the same eight spares and 17 nets.
+The digest of release 1.2's derivative DEF that the change checked up to
+release 1.5, runs/nunki_clv_m4_release_1.2.sha256, stays in runs/ and is
+used at commit 0d3fdf2 and earlier.
 Recording runs 041 to 044 gave SIGNOFF PASS at all four levels, and the
 project's own checks passed on their builds. In a clean clone of c6012cb
 with build/ empty, `make signoff RELEASE=1` rebuilt the same layouts byte
@@ -308,8 +311,8 @@ build/nunki_clv_m4_eco, from the derivative's final DEF, which it rebuilds
 first, and with `-1ghz` appended (`make signoff-1ghz`, `make views-1ghz`)
 the speed grade in build/nunki_clv_m4_1ghz.
 
-- `make ci`: the test command, run by continuous integration in about 20
-  minutes: the model's self-test, `signoff run --only
+- `make ci`: the test command, run by continuous integration in about 10
+  minutes (9.8 for b550988 alone, record 039): the model's self-test, `signoff run --only
   lock,design,bench,coverage,mutants`, the block buffer's meeting count, the
   late-reset window and the reader of the level's periods with their tests,
   the flow through placement with its

@@ -232,3 +232,10 @@ Not run
 - No recovery of the grade's power or area was tried on the new layout.
 - Runs 041 to 044 ran beside one another and beside other jobs, so their
   times are not the level's own.
+
+CI
+--
+
+CI from clean clones with an empty HOME passed all 19 steps: 509c7bc in
+17.3 minutes beside the recording runs, and b550988, the records commit, in
+9.8 minutes with nothing else running, and 9f49a77 in 10.8 minutes.

@@ -637,8 +637,9 @@ stream). In short:
   ``link_tuser``. The new job's beat 0 may be offered from the fifth
   ``core_clk`` rising edge after ``core_rst_n`` rises (interface, section Link
   stream). The abandoned job's beat 0 must not follow the held beat, so a
-  source drops it if it has not offered it yet, and a register slice that
-  the top adds on the link path keeps at most the one beat that it offers.
+  source drops it if it has not offered it yet, and the top adds no register
+  slice on the link path, since the block can discard only the one beat that
+  the path offers when the reset ends.
 
 The solver core takes the inverse stream as an AXI4-Stream sink.
 ``inv_tvalid`` and ``inv_tdata`` stay stable while ``inv_tready`` is low. Each
@@ -651,10 +652,10 @@ the link input (131 bits) at the west pins and the inverse output (130 bits)
 at the east pins. Each passes one station inside the block, the loader's input
 register and the output stream's output register. Both streams are therefore
 registered at the block's side. The other buses of that table stay inside. A
-register slice that the top adds on either stream costs latency only, because
-a site takes far more cycles than it has beats on either stream
-(specification, section Sizes and margins). Such slices keep the AXI4-Stream
-handshake, and those on the link path carry ``link_tuser`` with the data.
+register slice that the top adds on the inverse stream costs latency only,
+because a site takes far more cycles than it has beats on the inverse stream
+(specification, section Sizes and margins). Such a slice keeps the
+AXI4-Stream handshake and carries ``inv_tlast`` with the data.
 
 Inside the block every bus of that table runs east-west on M4 and M6 and
 north-south on M3 and M5. M1 and M2 carry only the pin access. M7 is left to
@@ -991,7 +992,7 @@ The top places and connects the eight builders and provides the following:
   ``fabric_clk`` connection, balanced as described under Clocks.
 - Streams. One link stream from the memory subsystem and one inverse stream
   to a solver core for each builder, within the budgets, with register slices
-  where the distance requires them.
+  on the inverse stream alone where the distance requires them.
 - Registers. An AHB-Lite slave select for each builder from the top's
   address decoder. Each builder decodes its 12-bit byte address itself.
 - Resets. Each builder's ``core_rst_n`` and ``fabric_rst_n``, held for the

@@ -130,6 +130,10 @@ Closed:
   ECO level the spare list, the cone check and equivalence (EQUIVALENT), and
   at every level the chain trace, the scan shift through all nine chains
   and the four-state reset simulation on the final netlist. In a clean clone of c6012cb with build/ empty, `make signoff RELEASE=1` for each level, in two lanes side by side, rebuilt the same four layouts byte for byte (runs/release_1.6.sha256) and gave SIGNOFF PASS at all four levels (runs 045 to 048) in 5,337 s, and every make exited 0, so every own check passed.
+- The integration notes (section Streams and bus plan) keep register
+  slices off the link path, since the block discards only the one beat that
+  the path offers when a core reset ends (3ca5e27, a change of the documents
+  alone with no run; the figures above still come from runs 041 to 048).
 - The grade's hold buffers stay within record 034's goal (3,281 against at
   most 3,906) and its setup above the +20 ps floor (+24.3 ps, run 044).
 - Release 1.3.2, record 026: the release sign-off gave SIGNOFF PASS at all
@@ -312,7 +316,7 @@ first, and with `-1ghz` appended (`make signoff-1ghz`, `make views-1ghz`)
 the speed grade in build/nunki_clv_m4_1ghz.
 
 - `make ci`: the test command, run by continuous integration in about 10
-  minutes (9.8 for b550988 alone, record 039): the model's self-test, `signoff run --only
+  minutes (9.1 for 3ca5e27 alone from a clean clone with an empty HOME; 9.8 for b550988, record 039): the model's self-test, `signoff run --only
   lock,design,bench,coverage,mutants`, the block buffer's meeting count, the
   late-reset window and the reader of the level's periods with their tests,
   the flow through placement with its
